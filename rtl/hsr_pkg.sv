@@ -56,7 +56,7 @@ package hsr_pkg;
   localparam int QUEUE_DEPTH = 6;
 
   // Scan chains
-  localparam int EVAL_SCAN_CHAINS = 16;
+  localparam int EVAL_SCAN_CHAINS = 20;
   localparam int TOP_SCAN_CHAINS = 8;
   localparam int SCAN_CHAINS = PARTITIONS * EVAL_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
