@@ -110,9 +110,9 @@ Top-level ports
      - scan shift enable, 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 136, 136
+     - 168, 168
      -
-     - scan chains (16 for each partition, then 8 of the top)
+     - scan chains (20 for each partition, then 8 of the top)
 
 ``rec_*`` and ``tag_*`` use valid/ready handshakes. A transfer happens on a
 rising edge of ``clk`` where valid and ready are both high. Once
@@ -248,7 +248,8 @@ pixel otherwise.
    * - 128+16s+15:128+16s, s = 0 to 7
      - tag of sample s of the block in partition k + 4
 
-``tag_last`` is high on beat 255 only. The scheduler may hold ``tag_ready``
+``tag_last`` is high on beat 255 only. While ``tag_ready`` is high, the
+beats of a tile follow one a cycle. The scheduler may hold ``tag_ready``
 low for any time. The engine then stops the drain and keeps every beat.
 Records keep being accepted while the drain waits, up to the queue space,
 but records after the ``tile_end`` wait until the clear has ended.
@@ -256,14 +257,15 @@ but records after the ``tile_end`` wait until the clear has ended.
 AXI4-Lite registers
 -------------------
 
-The slave takes a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are
+The slave takes a write once ``s_axi_awvalid`` and ``s_axi_wvalid`` are
 both high and no write response is waiting. ``s_axi_awready`` and
-``s_axi_wready`` are then high together for one cycle, and ``s_axi_bvalid``
-follows in the next ``aclk`` cycle. A read is taken when ``s_axi_arvalid``
-is high and no read data is waiting, and ``s_axi_rvalid`` follows in the
-next cycle. Every response is OKAY (0). Addresses are byte addresses, and
+``s_axi_wready`` rise together for one cycle in the next ``aclk`` cycle, and
+``s_axi_bvalid`` follows the transfer. ``s_axi_arready`` is high while no
+read data is waiting, and ``s_axi_rvalid`` follows the transfer in the next
+cycle. Every response is OKAY (0). Addresses are byte addresses, and
 bits 1:0 are ignored. Byte strobes apply to the writable registers. An
-address that holds no register reads 0 and ignores writes.
+address that holds no register reads 0 and ignores writes, and so do the
+bits of a register outside its listed fields.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +285,9 @@ address that holds no register reads 0 and ignores writes.
      - RO
      - 0
      - bit 0 ``READY``: the core is out of reset and the store is cleared;
-       bit 1 ``BUSY``: records, blocks, a drain or a clear are in flight
+       bit 1 ``BUSY``: a record waits in the feeder or in a partition queue,
+       a tile end is not yet drained, or a drain or a clear runs. It can
+       fall while the blocks of the last records are still evaluated.
    * - 0x008
      - ``CLEAR_DEPTH``
      - RW
@@ -313,14 +317,21 @@ address that holds no register reads 0 and ignores writes.
      - ``PRIM_COUNT``
      - RO
      - 0
-     - records queued by all partitions (one for each partition whose rows
-       the record can cover), modulo 2^32
+     - primitive records queued by all partitions, modulo 2^32 (see the
+       row test below)
+
+A partition p queues a primitive record when each edge on its own can
+reach a covered value somewhere in the box of its sample positions, x from 2
+to 510 and y from 64p + 2 to 64p + 62: the largest ``a*x + b*y + c`` over
+the box is at least 0 for a top or left edge and above 0 for any other edge.
+The test is conservative, so a record can be queued, and counted in
+``PRIM_COUNT``, by a partition in which it covers no sample.
 
 The clear values are copied into the core when each clear begins. A write to
 ``CLEAR_DEPTH`` or ``CLEAR_TAG`` during a tile therefore takes effect at the
 next clear. The order between such a write and a clear that begins in the
 same cycle is free. Clearing ``ENABLE`` stops the intake at ``rec_ready``
-within four ``clk`` cycles of the write response; records already taken are
+within four ``clk`` cycles of the edge at which ``s_axi_bvalid`` rises; records already taken are
 processed and drained. The counters count in the ``clk`` domain and read as
 a value that they held during the read.
 
@@ -352,11 +363,16 @@ soon as ``ENABLE`` is set, and ``rec_ready`` rises after that clear
 registers as they were, so with ``ENABLE`` still set the clear starts at
 once.
 
-``aresetn`` alone resets the slave and its registers. ``ENABLE`` falls, so
-the intake stops, but records already taken are processed and their tile is
-drained with the clear values that the core copied before the reset. While
-``aresetn`` is low, and in the cycle after the first edge that samples it
-low, the slave takes no transfer. A read in the first ``aclk`` cycle after
+``aresetn`` is registered at the pin, and the slave's handshake outputs are
+gated by the registered reset. ``aresetn`` alone resets the slave and its
+registers. ``ENABLE`` falls, so
+the intake stops within four ``clk`` cycles of the first edge that samples
+``aresetn`` low, but records already taken are processed and their tile is
+drained. The tile in flight keeps the contents from its preceding clear, a
+clear that began before the reset keeps its values, and a clear that begins
+after it copies the reset values. From the cycle after the first edge that samples ``aresetn`` low until it
+is sampled high again, the slave takes no transfer, and ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low. A read in the first ``aclk`` cycle after
 ``aresetn`` rises is answered with the reset values.
 
 When both resets are applied together, the engine starts as after power-up.
@@ -367,8 +383,8 @@ Evaluator partition ports
 -------------------------
 
 ``hsr_eval`` is hardened once and placed eight times. Every output is driven
-by a register. Every input except ``drd_data`` is driven by a top register
-through buffers only.
+by a register. Every input except ``drd_data``, ``part_id``, ``scan_en`` and
+``scan_in`` is driven by a top register through buffers only.
 
 .. list-table::
    :header-rows: 1
@@ -432,10 +448,11 @@ through buffers only.
    * - ``stat_prim``
      - out
      - 1
-     - one pulse for each record queued
+     - one pulse for each primitive record queued (``tile_end`` records are
+       not counted)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 16, 16
+     - 1, 20, 20
      - scan
 
 The top sends ``clr_en`` only while the partition holds no record or block.
