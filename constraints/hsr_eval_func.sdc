@@ -1,0 +1,75 @@
+# hsr_eval functional mode
+# Times in ps, capacitances in fF.
+
+# Clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold scan shift off, since the clock-gate test pins and the scan muxes follow it
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drivers and loads
+set top_inputs [get_ports {rst_n part_id* prim_valid prim_data* clr_en clr_addr* cfg_clear_depth* cfg_clear_tag* scan_en scan_in*}]
+set macro_inputs [get_ports drd_data*]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $top_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $macro_inputs
+set_load 5 [all_outputs]
+
+# Drive the clock port like the data ports, except when timing views are
+# written: the top drives the pin from its own tree, and a driver here would be
+# counted into every arc of the view.
+if {![info exists ::hsr_timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port budgets from the mean clock arrival at the registers
+#
+# Inputs from top registers: the broadcast register stands in the centre strip
+# about 190 um from the farthest pin and drives it through about four buffers.
+# At SS that is 65 ps of clock-to-output, four buffers of 40 ps and 10 ps of
+# wire, or 235 ps, and 250 ps with the 5% derate. At FF the shortest is a
+# clock-to-output of 28 ps and one buffer of 15 ps, about 40 ps.
+#
+# Depth read data: the column A macros stand within 10 um of the pins and are
+# clocked 60 ps ahead of the partition registers. Their clock-to-output is
+# 218 ps, 240 ps with the macro's 10% derate and 196 ps early, so the data
+# arrives 240 - 60 + 5 ps of wire = 185 ps after the mean clock, and no
+# earlier than 196 - 60 = 136 ps.
+#
+# Outputs to the column A macros: setup is 50 ps, 55 ps derated, against a
+# macro clock 60 ps early, so the pin needs 115 ps plus the wire. dwr_data runs
+# one bit a pin over less than 10 um (120 ps). The address, enable and mask
+# nets fan out to three macros, or to 24 mask bits a sample, through about two
+# buffers over up to 56 um of wire (200 ps).
+#
+# Tag writes cross columns A and B to the centre strip and fan out there to
+# both tag macros, 16 mask bits or 8 data bits a net, through two buffers and
+# about 40 um of wire: 115 ps plus 90 ps, 210 ps.
+#
+# Outputs to top registers mirror the inputs: four buffers and wire over
+# 190 um and the register's setup, 250 ps.
+#
+# Hold: a macro input needs 55 ps against a clock 60 ps early, and a top
+# register about 10 ps behind at least one buffer, so every output is held at
+# the partition's own clock edge (0 ps), which covers both.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set_input_delay {*}$outside -max 250 $top_inputs
+set_input_delay {*}$outside -min 40 $top_inputs
+
+set_input_delay {*}$outside -max 190 $macro_inputs
+set_input_delay {*}$outside -min 130 $macro_inputs
+
+set_output_delay {*}$outside -max 120 [get_ports dwr_data*]
+set_output_delay {*}$outside -max 200 [get_ports {drd_en drd_addr* dwr_en dwr_addr* dwr_mask*}]
+set_output_delay {*}$outside -max 210 [get_ports twr_*]
+set_output_delay {*}$outside -max 250 [get_ports {prim_credit done stat_block stat_prim scan_out*}]
+set_output_delay {*}$outside -min 0 [all_outputs]

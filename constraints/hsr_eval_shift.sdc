@@ -1,0 +1,37 @@
+# hsr_eval scan shift mode
+# Times in ps, capacitances in fF.
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold scan shift on, which opens every clock gate and selects the scan inputs
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+set inputs [get_ports {rst_n part_id* prim_valid prim_data* drd_data* clr_en clr_addr* cfg_clear_depth* cfg_clear_tag* scan_en scan_in*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
+set_load 5 [all_outputs]
+
+# Drive the clock port like the data ports, except when timing views are written
+if {![info exists ::hsr_timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port budgets
+# The tester and the top's scan wiring take half of the 10 ns shift period on
+# each side, and hold is checked at the partition's own clock edge.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set_input_delay {*}$outside -max 5000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
