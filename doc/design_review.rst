@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in
+writing it and had only the requirements and the plan. They read it from
+three sides: ordinary operation, limits with errors and mode changes, and the
+budgets. On each side they worked concrete cases through the plan step by
+step, recomputed its budgets, and reported only faults that they could show
+with a failing case. The plan was then fixed, and *Babahoyo-HSR
+specification* is the fixed plan.
+
+The table keeps the thirteen findings. A serious finding breaks a function or
+a target, and a minor one breaks a port contract in a corner case or a figure
+of the plan. The cover is a bench run (named by its plusargs), a flow step or
+a script. The status gives what has been recorded in ``runs/`` so far, and
+the run table there is the current record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 23 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A write of samples 0 to 3 of block 5 reaches the macro on the edge at
+       which the next primitive's block 5 reads it. Forwarding per sample
+       supplies samples 0 to 3, and samples 4 to 7 come from a read that
+       meets a write, which the macro leaves undefined.
+     - serious
+     - Each in-flight write holds the merged 192-bit word, and the youngest
+       matching write is forwarded whole (specification, section Forwarding
+       window).
+     - ``+test=hazard``, ``+test=random +seed=1`` and ``+seed=2``, each tag
+       beat against the reference model
+     - not yet run
+   * - R2
+     - The clear values were loaded at tile start, but the clear for tile
+       N+1 runs at the end of tile N, and the clear after reset runs before
+       software can write them. With a clear depth of 0 and compare greater
+       (reverse Z), the first tile drains with clear tags only.
+     - serious
+     - The core shadows load when each clear begins. The clear after
+       ``rst_n`` waits for ``CTRL.ENABLE``.
+     - ``+test=axi`` (clear values written during a tile take effect at the
+       next clear), ``+test=reset_core`` and ``+test=reset_both`` (clear
+       values written before ``ENABLE`` reach the first tile)
+     - not yet run
+   * - R3
+     - The root gate of an empty partition is off. The first record after
+       idle arrives with the gate still off and is lost in all eight
+       partitions with its credit, and after a few such records the feeder
+       has no credit left. The first ``clr_en`` and a reset of an idle
+       partition are lost the same way.
+     - serious
+     - The root enable includes ``prim_valid``, ``clr_en`` and the reset,
+       all from top registers. Every gate over flops with a reset is on
+       during reset.
+     - ``+test=idle`` (a record after 2,000 idle cycles), ``+test=reset_core``,
+       and the same runs on the netlists in sign-off's ``gatesim``
+     - not yet run
+   * - R4
+     - The credit loop with two broadcast stages is 7 to 8 cycles against a
+       4-entry queue. One-block primitives then leave 2 to 4 idle issue
+       cycles, more than the one allowed between primitives on the same
+       block. The figure hid this by counting only primitives of eight
+       blocks or more.
+     - serious
+     - One broadcast stage, and a queue as deep as the counted round trip
+       (6 cycles, ``QUEUE_DEPTH = 6``). ``same_block_bubbles`` covers
+       primitives from one block upward.
+     - ``+test=hazard`` (``same_block_bubbles`` at most 1, a goal in the
+       top's limits), ``+test=sustained`` (``samples_per_cycle`` at least
+       63.5)
+     - not yet run
+   * - R5
+     - The walker issued every block of a passing 4-block span, and the edge
+       stage dropped the empty ones. Two primitives that each cover only
+       block 13 leave three idle issue cycles between them.
+     - serious
+     - Setup finds the span of blocks in each row whose sample box can be
+       covered, and the walker issues only those.
+     - ``+test=hazard`` (one-block primitives)
+     - not yet run
+   * - R6
+     - ``done`` was a level. The drain sees a stale ``done`` from partitions
+       6 and 7 after a clear and starts again. Two ``tile_end`` records back
+       to back give no falling edge, so the empty tile is never drained and
+       the engine waits indefinitely.
+     - serious
+     - ``done`` is a pulse for each ``tile_end``. The drain keeps a pending
+       flag for each partition, which is enough because the feeder holds
+       every record behind a ``tile_end`` until its clear has ended.
+     - ``+test=random +seed=1`` and ``+seed=2`` (back-to-back ``tile_end``
+       after tiles 1 and 3, beat count and ``TILE_COUNT`` checked)
+     - not yet run
+   * - R7
+     - With the optional spine registers the loop was 7 cycles, so five
+       older writes were in flight while forwarding covered three. A block
+       read the depth from before the previous primitive and a hidden sample
+       won. The hardened partition cannot be changed from the top.
+     - serious
+     - No spine register. The loop is fixed at 4 cycles inside ``hsr_eval``
+       and forwarding is sized for it.
+     - ``+test=hazard`` and ``+test=random``, and
+       ``scripts/check_top_floorplan.py``, which holds column A within the
+       10 um channel limit of the partition pins
+     - not yet run
+   * - R8
+     - The kit's macro view gives 1.345 pJ for each edge of both clocks,
+       about 5.4 mW a macro at full rate. With the 1.2 mW added, the 40
+       macros draw about 270 mW in the spine, and the static drop there
+       scales to 6 to 13% against 2% for the top.
+     - serious
+     - The project's own Liberty view of the macro keeps the kit's pins and
+       timing and has no power tables, and sign-off counts 1.2 mW for each
+       instance. Every figure that depends on it is an estimate.
+     - ``scripts/macro_view.py`` (the view), and sign-off's ``power`` and
+       ``ir`` checks of ``hsr_top`` with 1.2 mW a macro
+     - not yet run
+   * - R9
+     - Every macro input needs 50 ps of hold (55 ps with the derate) plus
+       8 ps of uncertainty. The 710 macro inputs of each partition, at about
+       five buffers each, add some 28,000 cells to a top of 16,000.
+     - serious
+     - The macro clock pins are clocked about 60 ps ahead of the partition
+       registers. The write path keeps about 700 ps of setup slack, and the
+       read path gains.
+     - the top's clock tree step, which clocks the macro pins early, and the
+       top's hold report after it
+     - step not yet written
+   * - R10
+     - With interleaved rows, a primitive confined to two partitions' rows
+       is at most two rows tall, so records arrive often. Every partition
+       queued each record and ran setup on it before rejecting it, and
+       partial load came to about 54% of full load for small primitives.
+     - serious
+     - Rows are contiguous (partition p owns rows 4p to 4p+3). A partition
+       rejects a record that misses its rows before the queue and returns
+       the credit at once.
+     - ``+test=partial``, and the partial-load power script on its activity
+       (at most 45% of full load)
+     - script not yet written
+   * - R11
+     - The core reset is registered at the pin, and ``rec_ready`` stays high
+       for one cycle after ``rst_n`` is sampled low, so the fetcher counts a
+       transfer that the feeder drops. ``tag_valid`` behaves the same way.
+     - minor
+     - Both are gated by the registered reset. The interface states the
+       latency and each reset's minimum length.
+     - ``+test=reset_core``, ``+test=reset_both`` and ``+test=reset_cross``,
+       each with an access in the first cycle after the reset
+     - not yet run
+   * - R12
+     - Status events are one-cycle pulses on ``clk``, sampled by ``aclk``
+       registers, so about half of them are lost.
+     - minor
+     - The counters count in the ``clk`` domain and are read as stable
+       values.
+     - ``+test=axi`` (``REC_COUNT`` read in traffic), and the counter check
+       at the end of every scene
+     - not yet run
+   * - R13
+     - M5 and M7 run vertically and cannot carry the tag write nets across
+       the macro columns. With 10 um channels the die is 164 x 414 um, not
+       160 x 410.
+     - minor
+     - M6 is named for the crossing, and the estimate is corrected.
+     - ``flow/top/2_floorplan.tcl``, which derives the die from the channel
+       limit and prints it, and ``scripts/check_top_floorplan.py``, which
+       checks the channel widths, pin sides and routing layers
+     - not yet run
+
+The review also recomputed the following and found them sound: the record
+fields add to 256 bits, edge values fit in 25 bits, the depth and tag words
+match the macros and the per-bit masks cover samples that straddle two
+macros, the 4-cycle loop needs three forwarding entries, the partition
+outline (about 4,650 um2 at 62%) and its roughly 785 pins fit the 96 um edge
+at the M4 pitch, column A holds three macros in 84 um, the depth read takes
+about 240 ps with the derate, and the forward path takes about 0.5 ns at SS.

@@ -1,0 +1,804 @@
+Babahoyo-HSR specification
+==========================
+
+Babahoyo-HSR removes hidden surfaces for one 32x32-pixel tile at 4x MSAA.
+The tile-list fetcher sends primitive records to a feeder, which broadcasts
+each record to eight evaluator partitions. A partition owns four pixel rows.
+It tests coverage and depth for one block of two pixels (eight samples) per
+cycle, and keeps the depth and the winning tag of each of its samples in five
+64x64 two-port macros in a central spine. At the end of a tile the top drains
+the tags to the pixel scheduler and clears the depth and tag stores for the
+next tile.
+
+The sustained rate is one covered block per partition per cycle. With eight
+partitions of eight lanes (``LANES = 8`` in the package) that is 64 samples
+per cycle, or 64 billion samples per second at 1.0 GHz. Primitives that
+follow one another on the same block cost at most one idle issue cycle.
+
+The design is built on ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C. What can be
+seen at the ports and in the registers (record format, sample function, tag
+beat format, AXI4-Lite registers, resets and the partition ports) is given in
+*Babahoyo-HSR interface*. This page gives how the design meets it, the
+floorplan and clocking, and the sizes and margins that the implementation is
+held to.
+
+Levels and instances
+--------------------
+
+``hsr_eval`` is hardened once and placed eight times. ``hsr_top`` is hardened
+around the eight copies and the 40 macros. A hardened block takes no
+parameter, so each copy learns its index from the input ``part_id``, which is
+tied at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances in ``hsr_top``
+     - Contents
+   * - ``hsr_eval``
+     - ``u_eval_0`` to ``u_eval_7``
+     - one evaluator partition, rows ``4p`` to ``4p+3`` for ``part_id = p``
+   * - ``hsr_store``
+     - ``u_store_0`` to ``u_store_7``
+     - the five macros of one partition (``u_depth_0`` to ``u_depth_2``,
+       ``u_tag_0``, ``u_tag_1``) and their mask and tag fan-out
+   * - ``hsr_feeder``
+     - ``u_feeder``
+     - record queue at the west pins, broadcast register, credit counters
+   * - ``hsr_drain``
+     - ``u_drain``
+     - tile-end sequencer, tag reads, clear addresses, tag beat output with
+       its skid buffer
+   * - ``hsr_axi_regs``
+     - ``u_axi_regs``
+     - AXI4-Lite slave and registers in the ``aclk`` domain
+   * - ``hsr_core_regs``
+     - ``u_core_regs``
+     - core copy of ``ENABLE``, shadows of the clear values, status counters
+   * - ``hsr_reset_pipe``
+     - ``u_reset_pipe``
+     - pin register and two distribution stages of ``rst_n``
+   * - ``hsr_sram_64x64``
+     - five in each ``hsr_store``
+     - wrapper around the kit macro ``fakeregfile_64x64``
+   * - ``hsr_clock_gate``
+     - one for each gated group
+     - wrapper around the kit ICG, test enable on ``scan_en``
+
+Clocks and modes
+----------------
+
+``clk`` (1.0 GHz) and ``aclk`` (500 MHz) come from one source with a fixed
+phase, and every rising edge of ``aclk`` coincides with a rising edge of
+``clk``. Paths between the two clocks are timed as ordinary synchronous
+paths, and the design has no synchronizer and no asynchronous crossing. Both
+resets are synchronous, because no ASAP7 scan flop has an asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``aclk``
+     - ``scan_en``
+   * - ``func``
+     - 1.0 GHz
+     - 500 MHz
+     - 0
+   * - ``shift``
+     - 100 MHz
+     - 100 MHz
+     - 1, every clock gate open
+
+Evaluator partition
+-------------------
+
+Pipeline
+~~~~~~~~
+
+The table gives each register stage of ``hsr_eval`` and the edge of ``clk``
+at which it is loaded, counted from the edge that registers the record at the
+partition pins, for a record that finds the queue and setup empty. From the
+walker on, the blocks of one primitive follow one another a cycle apart, and
+the walker moves to the next primitive without an idle cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - Stage
+     - Edge
+     - Work
+   * - accept
+     - 0
+     - Registers ``prim_valid`` and ``prim_data``.
+   * - row test
+     - 1
+     - Moves the edge and depth values to the partition origin, folds the
+       tie rule into ``c``, adds the rounding half to ``z0``, and registers
+       the largest value of ``a*x + b*y`` over the samples of the four rows.
+       A record is queued when each edge on its own can reach zero or above
+       there. A record that fails is not queued, and its credit is returned.
+       A ``tile_end`` record always passes. ``stat_prim`` pulses for each
+       queued record other than a ``tile_end``.
+   * - queue
+     - 2
+     - Six entries (``QUEUE_DEPTH``). An empty queue passes the record
+       straight to setup on the same edge. A credit is returned when a
+       record leaves the queue.
+   * - setup
+     - 2, 3, 4
+     - Three stages. The first forms, for each edge and row, the value at
+       the corner of the sample box that gives the largest value. The second
+       and third search the 16 block columns two bits at a time for the
+       first and last column whose box can reach the inside of each edge.
+       The spans of the three edges are then intersected in each row. The
+       row start values and the lane offsets (``a*ox + b*oy`` and the depth
+       offsets) are formed by shift and add. One record a cycle.
+   * - walk
+     - 5
+     - Holds the primitive, steps the block column inside each open row's
+       span in row-major order, and issues one block a cycle.
+   * - block
+     - 6
+     - Registers the block address and the edge and depth values at the
+       origins of the block's two pixels.
+   * - edge
+     -
+     - Eight lanes add their offsets to the origin values and test coverage
+       with a sign test. A block with no covered sample is dropped here.
+   * - issue
+     - 7
+     - Registers the depth read (``drd_en``, ``drd_addr``) at the pins.
+   * - read
+     - 8
+     - The macro reads. Each covered lane registers its depth operands,
+       then adds, rounds and clamps.
+   * - compare
+     - 9
+     - Registers ``drd_data`` and the sample depths. Compares each covered
+       sample against the stored or forwarded depth and merges the passing
+       depths into the stored word.
+   * - write
+     - 10
+     - Registers the depth and tag write (``dwr_*``, ``twr_*``) at the pins.
+       The macro writes on edge 11.
+
+A record thus reaches the macro 11 edges after it enters the partition, and
+its credit leaves on edge 2.
+
+Edge values need 25 bits. With 14-bit slopes and positions below 512,
+``|a*x + b*y|`` stays below 2^23, and with the 24-bit ``c`` the sum stays
+below 2^24. An edge that is neither top nor left gets ``c - 1``, so a sample
+is covered when all three values are zero or above. Depth is carried in 35
+bits with 8 fraction bits, and the rounding half is already in ``z0``, so a
+lane rounds by dropping the fraction before it clamps to 24 bits.
+
+The block skip is conservative. An edge function is linear, so its largest
+value over the box of a block's samples (x from 2 to 30 and y from 2 to 14
+inside the block) lies at a corner of the box. Setup finds, in each row, the
+blocks for which that value can be zero or above for all three edges, and the
+walker issues only those. A block that passes can still have no covered
+sample, and the edge stage drops it.
+
+Depth loop
+~~~~~~~~~~
+
+From the edge that registers a block's depth read at the pins to the edge at
+which the macro writes its depth takes 4 cycles, against a limit of 8 in the
+requirements. The loop has no register in the spine, because column A stands
+within 10 um of the partition pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event for a block issued at edge n
+   * - n
+     - ``drd_en`` and ``drd_addr`` registered at the pins
+   * - n+1
+     - macro read
+   * - n+2
+     - ``drd_data`` registered at the pins
+   * - n+3
+     - ``dwr_*`` and ``twr_*`` registered at the pins
+   * - n+4
+     - macro write
+
+The loop is fixed inside ``hsr_eval``. The forwarding window below is sized
+for it, and a hardened partition cannot be changed from the top. A register
+added in the spine would lengthen the loop beyond the window without the
+partition knowing, and a block would then read a depth that an in-flight write
+has already replaced.
+
+Forwarding window
+~~~~~~~~~~~~~~~~~
+
+A block B issued at edge n reads the macro at edge n+1. The table counts, edge
+by edge, where the four blocks issued before it stand. W1 is the block issued
+one edge earlier, W2 two edges earlier, and so on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - B
+     - W1
+     - W2
+     - W3
+     - W4
+   * - n
+     - read registered
+     - macro read
+     - data registered
+     - write registered
+     - macro write
+   * - n+1
+     - macro read
+     - data registered
+     - write registered
+     - macro write
+     -
+   * - n+2
+     - data registered
+     - write registered
+     - macro write
+     -
+     -
+
+W4 has reached the macro before B reads, so the macro word holds it. W3 is
+written on the same edge as B's read, and W2 and W1 after it. B therefore
+compares during the cycle after edge n+2 against three older writes: W1 in
+the write register (``dwr_data``), W2 and W3 in two forwarding entries behind
+it. B takes the word of the youngest of the three whose address matches its
+own, and the macro word only when none matches. The address compares are made
+one cycle early, while B is in the read stage, and registered with B, so the
+compare cycle holds only the word select, the 24-bit compare and the merge.
+
+Each in-flight write holds the whole merged 192-bit word, with the new depth
+where its mask is set and the compared old value elsewhere. A write that changes
+only samples 0 to 3 of a block still makes the macro's read of that address
+on the same edge undefined for all eight samples, so forwarding per sample
+would take samples 4 to 7 from an undefined word. The merged word is the
+complete content of the address after the write, so the youngest match is
+always a complete and correct word. The design never relies on a read and a
+write to one address on the same edge.
+
+A clear write uses the same write register and forwarding entries as a block,
+so a block read just after the clear of its address sees the clear values.
+
+Clock gating
+~~~~~~~~~~~~
+
+Gates are placed per partition, per pipeline stage and per lane. Enables are
+computed from registered state of the stage before, never from the compare
+result of the same cycle, because the forward path already fills that cycle.
+In ``shift`` mode ``scan_en`` opens every gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Covers
+     - On while
+   * - root
+     - the whole partition
+     - a stage holds a record, block, credit or status pulse, or
+       ``prim_valid``, ``clr_en`` or the reset is asserted at the pins
+   * - stage
+     - the data registers of one stage or queue entry
+     - the stage before holds a valid record or block (the write stage also
+       during ``clr_en`` and reset, the issue stage also during reset)
+   * - lane
+     - the depth operands of one lane in the read and compare stages
+     - the lane's sample is covered
+
+``prim_valid``, ``clr_en`` and the reset come from top registers, so they
+can open the root gate in time for the first record after idle, the first
+clear and the reset to see a clock edge. Every gate over flops with a reset
+is on while the reset is asserted. A lane whose sample is not covered holds
+its operands, so its adder and comparator do not toggle.
+
+Feeder and credits
+------------------
+
+``hsr_feeder`` takes records at the west pins into a two-entry queue, whose
+entries are the input registers. ``rec_ready`` comes from a register and is
+high while ``ENABLE`` and ``READY`` are set and the queue will have room. The
+feeder holds one 3-bit credit counter for each partition, loaded with
+``QUEUE_DEPTH`` at reset, and broadcasts the record at the head of its queue
+when every partition holds a credit. The broadcast register drives all eight
+partition inputs through buffers in the centre strip, about 190 um to the
+farthest pin.
+
+A partition returns a credit with a one-cycle pulse on ``prim_credit`` when a
+record leaves its queue, or when the row test rejects a record. A reject and
+a dequeue in the same cycle send their credits on two successive cycles. The
+feeder registers the credit pulses before it counts them.
+
+The queue must hold every record that the feeder can send before the credit
+for the first one is back, or one-block primitives leave idle issue cycles.
+The table counts the round trip for a record that finds every queue empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - the feeder spends a credit and loads the broadcast register
+   * - 1
+     - the partition registers the record (accept)
+   * - 2
+     - the row test register is loaded
+   * - 3
+     - the record leaves the queue into setup, and ``prim_credit`` is
+       registered
+   * - 4
+     - the feeder registers the credit
+   * - 5
+     - the credit counter counts it
+   * - 6
+     - the credit can be spent again
+
+A credit comes back for reuse 6 cycles after it is spent, so six records are
+in flight when the feeder sends one every cycle, and ``QUEUE_DEPTH = 6``. The
+queue holds at most six records, because a record takes a credit for as long
+as it is in the queue or ahead of it. A second broadcast stage, if timing
+needs one, adds one cycle to the loop and one entry to the queue.
+
+Tile end
+--------
+
+A ``tile_end`` record is broadcast in order with the others and queued by
+every partition. It follows the last block of the tile through the pipeline
+and leaves the partition as a one-cycle ``done`` pulse, registered on the
+edge at which the macro writes that block.
+
+The drain registers the ``done`` pulses and keeps a pending flag for each
+partition. It starts when all eight flags are set and loads the core shadows
+of the clear values on the same edge. A flag is enough, because the feeder
+broadcasts nothing behind a ``tile_end`` until that tile's clear has ended,
+so a partition never has two tile ends pending. Back-to-back ``tile_end``
+records therefore each give a drain of their own.
+
+The drain reads partitions k and k+4 at one address, which is one spine
+slot, and sends one 256-bit beat a cycle (two blocks, 16 samples of 16 bits).
+It works slot by slot and address by address, 256 beats a tile, with
+``tag_last`` on the last. The beat order and bit positions are given in
+*Babahoyo-HSR interface*, section Tiles and tag beats. A tag read is
+registered at the macro pins, the macro reads on the next edge, and the beat
+is loaded into the output register or a three-entry queue on the edge after
+that. The drain issues a read only when the output register and queue have
+room for its beat, so when ``tag_ready`` is low the reads stop and no beat is
+lost. The first beat is valid 6 edges after the last ``done`` pulse.
+
+Behind each read the drain clears that address in both partitions of the slot
+over ``clr_en`` and ``clr_addr``, one edge after the read enable, so the
+clear reaches the macro two edges after the tag read of that address. The
+clears stop with the reads. The drain pulses ``clear_end`` with the last
+clear, and the feeder broadcasts the first record of the next tile two edges
+later at the earliest. Until then those records wait in the feeder queue,
+and ``rec_ready`` falls once it is full.
+
+After ``rst_n`` the drain runs the same clear once without reads or beats, as
+soon as ``ENABLE`` is set and the partitions are out of reset. It clears one
+address of all eight partitions a cycle, 64 cycles in all, then sets ``READY``
+(``STATUS.READY``), and ``rec_ready`` rises.
+
+AXI domain and core shadows
+---------------------------
+
+``hsr_axi_regs`` runs on ``aclk`` and holds ``CTRL``, ``CLEAR_DEPTH`` and
+``CLEAR_TAG``. ``hsr_core_regs`` copies ``ENABLE`` into the ``clk`` domain
+through one register, so clearing it closes ``rec_ready`` two ``clk`` edges
+after the write is taken. The status counters count in the ``clk`` domain
+from the partitions' ``stat_*`` pulses and the top's own events. The slave
+registers the value of a counter on an ``aclk`` edge, which is also a
+``clk`` edge, so it reads a value that the counter held for a whole ``clk``
+cycle. A one-cycle pulse on ``clk`` would be missed on every other cycle if
+``aclk`` registers counted it.
+
+The clear values reach the partitions through core-domain shadow registers,
+which are loaded from ``CLEAR_DEPTH`` and ``CLEAR_TAG`` when each clear
+begins and held until the next one. The clear for tile N+1 runs at the end of
+tile N, so a shadow loaded at tile start would clear with stale values. The
+shadows also make the tile in flight independent of the AXI registers. An
+AXI reset alone returns ``CLEAR_DEPTH`` and ``CLEAR_TAG`` to their reset
+values, but the drain and clear of the current tile still use the values
+copied when that clear began.
+
+Resets
+------
+
+``rst_n`` is registered at the pin, and that register resets the feeder, the
+drain and ``hsr_core_regs`` on the next edge. Two more register stages carry
+it to the partitions, so a partition takes the reset on the third edge after
+the pin samples ``rst_n`` low and leaves it two edges after the top logic.
+``rec_ready`` and ``tag_valid`` are gated by the pin register, so no transfer
+is accepted from the cycle after the first edge that samples ``rst_n`` low.
+``aresetn`` is registered at its pin on ``aclk``. That register resets the
+slave and its registers on the next ``aclk`` edge and gates every AXI
+handshake at once.
+
+The minimum lengths, 8 ``clk`` cycles for ``rst_n`` and 4 ``aclk`` cycles
+for ``aresetn``, are given in *Babahoyo-HSR interface*, section Resets. They
+are long enough for the following reasons.
+
+* A partition can drive a ``prim_credit``, ``done`` or ``stat_*`` pulse from
+  its state before the reset until the reset reaches it. The last such pulse
+  is registered in the top on the third edge, so the top registers that take
+  these pulses must still be in reset on that edge, or the feeder would count
+  a credit above its reset value, or the drain or a counter would take a
+  stale pulse. That needs ``rst_n`` low for 3 cycles: the pin register and
+  the two distribution stages.
+* The partition pipeline clears on the first edge at which the reset reaches
+  it, because every clock gate over flops with a reset is on while the reset
+  is asserted. Data registers have no reset and are not read until a valid
+  bit is set again.
+* On the way out, the drain starts the post-reset clear only after the
+  partition reset has been released, and the feeder broadcasts nothing before
+  that clear has ended. No handshake therefore needs more length on release.
+
+So ``rst_n`` needs 3 cycles and 8 leave 5 cycles of margin. ``aresetn`` needs
+the pin register and one edge of reset, 2 ``aclk`` cycles, to drop a transfer
+in progress, and 4 leave 2 cycles of margin.
+
+A reset of one domain alone acts as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The feeder, partitions, drain, counters and shadows are cleared.
+       Records and beats in flight are lost, so the fetcher and scheduler
+       are reset with the engine. The AXI registers keep their values, and
+       with ``ENABLE`` still set the post-reset clear starts at once.
+   * - ``aresetn`` alone
+     - The slave and its registers return to their reset values. ``ENABLE``
+       falls and the intake stops, but records already taken are processed
+       and their tile is drained with the clear values in the shadows.
+   * - both
+     - The engine starts as after power-up. The macro contents are
+       undefined until the post-reset clear has run.
+
+Macros
+------
+
+Each partition has five ``fakeregfile_64x64`` macros behind
+``hsr_sram_64x64``, three for depth and two for tags. The 6-bit block address selects one
+64-bit word in each macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Holds
+     - Written by
+     - Read by
+   * - depth k (k = 0 to 2)
+     - bits ``64k+63:64k`` of the 192-bit depth word
+     - ``dwr_*``, one mask bit a sample fanned to its 24 bits
+     - ``drd_*``
+   * - tag k (k = 0 and 1)
+     - samples ``4k`` to ``4k+3``, 16 bits each
+     - ``twr_*``, the tag fanned to all eight samples
+     - the drain
+
+Samples 2 and 5 straddle two depth macros. The macros have a write mask for
+each bit, so each half is written under its own mask bits.
+
+Both clock pins of every macro (``rclk``, ``wclk``) are clocked about 60 ps
+ahead of the partition registers. The macro inputs need 50 ps of hold, 55 ps
+with the derate, plus 8 ps of uncertainty. With the early clock the
+partition's clock-to-output covers that, so the macro inputs need no hold
+buffers, and the read path gains the same 60 ps. With the partition and macro
+clocks aligned, each of the 710 macro inputs of a partition (142 a macro)
+would need about five delay buffers, some 28,000 cells over the die.
+
+The kit's Liberty view of the macro has timing at one typical point and
+placeholder energy tables, which give 1.345 pJ for each edge of both clocks,
+or about 5.4 mW a macro at 1.0 GHz. The requirements count 1.2 mW a macro.
+The project therefore uses its own view of ``fakeregfile_64x64``, generated
+from the kit's view with the same pins and timing figures and no power
+tables, and sign-off adds 1.2 mW to each of the 40 instances (48 mW in all).
+The macro timing carries a 10% derate because it has a typical view only.
+Every figure that depends on the macros (read path, macro power, static IR
+drop in the spine) is an estimate.
+
+Floorplan
+---------
+
+The die is tall. Two columns of four partitions stand on either side of a
+vertical SRAM spine. ``u_eval_0`` to ``u_eval_3`` stand in the west column
+from north to south and ``u_eval_4`` to ``u_eval_7`` in the east column, so
+partitions k and k+4 share spine slot k and the drain reads them together.
+
+Each slot of the spine holds two macro columns on each side of a centre
+strip. Column A stands next to the partition and holds the three depth
+macros with their pins facing the partition. Column B holds the two tag
+macros with their pins facing the centre strip, where the drain reads them.
+The kit macro has all its pins on its west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - West half
+     - East half
+   * - partition
+     - R0, pins east
+     - MY, pins west
+   * - column A (depth macros)
+     - R0, pins west
+     - MY, pins east
+   * - column B (tag macros)
+     - MY, pins east
+     - R0, pins west
+
+The centre strip is about 15 um wide. It holds the feeder and the drain at
+mid-height, the broadcast buffers beside each partition pair, the tag data
+and mask fan-out beside each column B, and the AXI registers at the north
+end. Channels between partitions, and between a partition and the spine, are
+at most 10 um wide and hold only wires and buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Die edge
+   * - ``rec_*``, ``clk``, ``rst_n``
+     - west, middle
+   * - ``tag_*``
+     - east, middle
+   * - ``s_axi_*``, ``aclk``, ``aresetn``
+     - north
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+
+Every partition pin is on M4 on the long edge that faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M1 to M5
+     - partition routing, with M5 straps as the partition supply pins
+   * - M4
+     - partition and macro pins
+   * - M6
+     - top signals running east and west, across macro columns A and B and
+       over the partitions
+   * - M7
+     - top signals running north and south, over the partitions and the
+       spine
+   * - M8, M9
+     - top power mesh
+
+Partitions route no signal above M5, so the top can carry records from the
+west pins and tags to the east pins across them on M6 and M7.
+
+Clocking and power grid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters on the west edge at mid-height, runs to the spine centre and
+is distributed north and south along the spine to the partition pins, the top
+registers and the macro clock pins, which are taken off ahead of the others
+as described under Macros. ``aclk`` serves only the AXI registers at the
+north end. Skew between the two clocks at the crossing registers is closed by
+timing.
+
+The top carries its mesh on M8 and M9 and joins it to the partition M5
+straps and to the macros' M4 supply pins by via stacks and short straps. The
+supply enters at a bump array, which is given to sign-off as the power
+sources.
+
+Sizes and margins
+-----------------
+
+The figures below start from the estimates in the requirements, about
+24,000 cells a partition and 16,000 in the top. Each one that depends on a
+cell count is replaced by the figure from the first synthesis when that is
+recorded.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+At about 0.12 um2 a cell, 24,000 cells take 2,880 um2. At 62% utilization
+the outline is 4,645 um2. At 2:1, ``2w^2 = 4,645 um2`` gives
+``w = 48.2 um``, so the outline is about 48 um wide and 96 um tall. The
+first-synthesis cell count replaces the 24,000. ``flow/eval/2_floorplan.tcl``
+repeats this arithmetic from the synthesized cell area, scan flops included,
+and prints the outline.
+
+Die outline
+~~~~~~~~~~~
+
+The macro is 8.36 um wide and 28 um tall.
+
+* Width: two partitions (2 x 48 um), two channels (2 x 10 um), four macro
+  columns (4 x 8.36 um) and the centre strip (15 um) give 164.4 um.
+* Height: four partitions (4 x 96 um) and three channels (3 x 10 um) give
+  414 um. Column A (3 x 28 = 84 um) fits beside a 96 um partition with 6 um
+  to spare at each end.
+
+The first estimate is therefore about 164 x 414 um (67,900 um2).
+``flow/top/2_floorplan.tcl`` derives the die in the same way from the
+partition's LEF, the macro size, the channel limit and the top's cell area,
+and prints each term. The top's
+16,000 cells (about 1,900 um2) fit in the centre strip (15 x 414 = 6,210 um2)
+at about 31%, which leaves the strip room for the broadcast buffers and the
+tag fan-out.
+
+Spine crossing
+~~~~~~~~~~~~~~
+
+The macros block M1 to M4, and M5 and M7 run vertically, so M6 is the only
+horizontal signal layer that can cross columns A and B. Every net between a
+partition and the centre strip crosses there. For one partition that is the
+record (257), the tag write (31), the clear and its values (47), scan (41
+with 20 chains), ``prim_credit``, ``done``, two ``stat_*`` pulses and the
+reset, 381 nets. Over the 84 um of column A, M6 at a 0.064 um pitch has
+1,312 tracks, so the crossing uses 29% of them. The depth nets (406) run
+from the partition pins to column A inside the channel.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The partition ports add up to 791 pins with 20 scan chains, of which 406
+are depth read and write. M4 has a 0.048 um pitch, so the 96 um edge holds
+2,000 tracks. With a pin on every second track (the macro's own pin pitch)
+there are 1,000 sites, and the pins take 79% of them. A larger outline only
+adds sites. ``part_id`` is tied inside the channel.
+
+Depth read and write paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Read path (ps)
+     - Write path (ps)
+   * - clock period
+     - 1,000
+     - 1,000
+   * - setup uncertainty
+     - -30
+     - -30
+   * - macro clock 60 ps early
+     - +60
+     - -60
+   * - macro clock-to-output, 218 ps + 10%
+     - -240
+     -
+   * - macro setup, 50 ps + 10%
+     -
+     - -55
+   * - left for the register, wires and buffers
+     - 790
+     - 855
+
+The read ends at the partition pin register and the write starts at the
+partition pin register, so each has the 10 um channel and one buffer stage
+to cross. Both have several hundred picoseconds of margin, and the write path
+keeps about 700 ps once a register's clock-to-output and the mask fan-out are
+counted. On the hold side the macro needs the data 63 ps after its own clock
+edge, which is 3 ps after the partition's edge, and a register's
+clock-to-output alone covers that.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% of the supply on each rail. The partition draws its supply
+through its M5 straps, which sit at the voltage that the top mesh delivers
+there, so a cell inside a partition sees the top's drop to the strap plus
+the partition's own drop from the strap. The limit is therefore shared as 2%
+for the top, counted from the bumps to the partition straps and macro pins,
+and 1% inside the partition, counted from its straps. At the 0.7 V of the
+typical corner that is 14 mV and 7 mV. The top's share counts 1.2 mW for each
+macro.
+
+Threshold voltage mix
+~~~~~~~~~~~~~~~~~~~~~
+
+LVT is the base flavour. SLVT is used only by timing repair and must stay at
+or below 28% of the cells of each level.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is a scan flop. A chain holds at most 350 flops, and the ``aclk``
+flops have chains of their own so that no chain mixes the two clocks.
+Chains are stitched by placement. A level needs at least its flop count
+divided by 350 chains. The package sets 20 chains a partition
+(``EVAL_SCAN_CHAINS``) and 8 at the top (``TOP_SCAN_CHAINS``), 168
+``scan_in`` and ``scan_out`` ports in all, which hold up to 7,000 flops a
+partition and 2,800 in the top.
+
+Power targets
+-------------
+
+Standard-cell power is measured at TT on the final netlist with the activity
+of three bench runs, each over the window that the run prints as figures
+(``sustained_start_ns`` to ``sustained_end_ns``, and the same for
+``partial`` and ``idle``). Sign-off measures full load, and the project's
+power script measures the two ratios.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Bench run
+     - Target
+   * - full load
+     - ``+test=sustained``
+     - reference
+   * - partial load, primitives in the rows of two partitions
+     - ``+test=partial``
+     - at most 45% of full load
+   * - idle, clock running, no primitives
+     - ``+test=idle``
+     - at most 15% of full load
+
+At least 92% of the flops must sit behind clock gates. Partial load depends
+on the row test. A partition whose rows a record misses rejects it before the
+queue, so the record clocks only its input and row-test registers and its
+credit, and setup, the walker and the lanes stay gated. The 48 mW of the
+macros is counted for the IR check and is not part of these ratios.
+
+Verification
+------------
+
+The reference model in ``model/`` implements this specification and the
+interface page. The generator in ``tests/cases/`` uses it to write each
+scene's records and the tag beats expected for it. The self-checking top-level testbench in ``tb/`` drives
+``hsr_top`` at its ports only, compares every tag beat and counter with the
+expected values, and has the runs below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``+test=sustained``
+     - full-tile primitives, measures ``samples_per_cycle``, activity for
+       full load
+   * - ``+test=partial``
+     - primitives confined to the rows of two partitions, activity for
+       partial load
+   * - ``+test=idle``
+     - clock running without primitives (activity for idle), then a record
+       after the idle window
+   * - ``+test=hazard``
+     - groups of primitives on the same block, from one block upward,
+       measures ``same_block_bubbles``
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - random scenes with tag backpressure, gaps in the records and
+       back-to-back ``tile_end`` records
+   * - ``+test=axi``
+     - register map and handshakes, ``ENABLE`` cleared in traffic, clear
+       values written during a tile, counters
+   * - ``+test=reset_core``, ``reset_axi``, ``reset_both``
+     - each reset alone and both together, from a random state and in
+       mid-traffic, at the minimum length, then an access in the first cycle
+       after the reset ends
+   * - ``+test=reset_cross``
+     - each reset in each ``clk`` cycle of an AXI write or read
+
+Both figures are measured from the ports, by reading ``BLOCK_COUNT`` over
+AXI4-Lite while the scene runs.
+
+* ``samples_per_cycle`` is 8 times the blocks counted between the reads at
+  which ``BLOCK_COUNT`` passed a quarter and three quarters of the scene's
+  blocks, divided by the ``clk`` cycles between those reads. The target is at
+  least 63.5.
+* ``same_block_bubbles`` takes the block rate of each group of the hazard
+  scene in the same way. For primitives of ``n`` blocks, the idle issue
+  cycles per primitive are ``n / rate - n``. The figure is the largest over
+  the groups, rounded up after 0.1 cycle is allowed for the ends of the
+  window. The target is at most 1.
