@@ -1,0 +1,100 @@
+include = "signoff/hsr_eval.limits.toml"
+design = "designs/hsr_eval.json"
+
+[files]
+synth = "build/hsr_eval/1_synth.v"
+odb = "build/hsr_eval/6_final.odb"
+gds = "build/hsr_eval/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsr_eval_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsr_eval_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/views/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains are stitched by placement after synthesis"
+
+# Port budgets of the partition, derived in the partition's SDC from the top's plan
+[[timing.port]]
+name = "drd_data*"
+modes = ["func"]
+input_ns = [0.13, 0.19]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "dwr_data*"
+modes = ["func"]
+output_ns = [0.0, 0.12]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "drd_en"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "drd_addr*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "dwr_en"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "dwr_addr*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "dwr_mask*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "twr_*"
+modes = ["func"]
+output_ns = [0.0, 0.21]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.04, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
