@@ -222,6 +222,21 @@ accepted, so a later record compares against the depth that earlier records
 left. Stored depth and tags of every sample start a tile at the clear values
 of ``CLEAR_DEPTH`` and ``CLEAR_TAG``.
 
+Throughput
+----------
+
+Each partition evaluates at most one block a cycle, in row-major order. It
+walks only the blocks that pass the box test: for each edge on its own, the
+largest ``a*x + b*y + c`` over the box of the block's eight sample
+positions is at least 0 for a top or left edge and above 0 for any other
+edge. While records wait in its queue, a partition takes exactly one cycle
+for each block of a record that passes the box test, and at most one cycle
+for a queued record with no such block. Blocks that pass the box test but
+cover no sample take their cycle and are not counted in ``BLOCK_COUNT``.
+With ``rec_valid`` held high and no tile end, the engine takes a record every
+cycle while every partition queue has room, so a stream of records that each
+pass the box test in one block of one partition runs at one block a cycle.
+
 Tiles and tag beats
 -------------------
 
