@@ -5,6 +5,7 @@ module hsr_drain
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     pin_rst_n,
   input  logic                                     scan_en,
 
   // Start conditions
@@ -276,7 +277,21 @@ module hsr_drain
     end
   end
 
-  assign tag_valid = out_valid_q & rst_n;
+  // Copy the beat valid for the port
+  // The copy is also cleared straight from the reset pin, so that tag_valid
+  // leaves a register beside the east pins instead of a gate behind the
+  // central reset register. It always equals out_valid_q & rst_n.
+  logic port_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n || !rst_n) begin
+      port_valid_q <= 1'b0;
+    end else if (out_free) begin
+      port_valid_q <= out_load;
+    end
+  end
+
+  assign tag_valid = port_valid_q;
 
   // Reserve room for every read in flight
   // A read is issued only into free room, counting the output register and

@@ -186,6 +186,7 @@ module hsr_top
   hsr_drain u_drain (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .pin_rst_n    (rst_n),
     .scan_en      (scan_en),
     .enable       (enable),
     .eval_running (eval_rst_n),
