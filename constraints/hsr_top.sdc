@@ -1,0 +1,89 @@
+# hsr_top constraints, modes func and shift
+
+if {![info exists ::env(HSR_MODE)] || $::env(HSR_MODE) ni {func shift}} {
+  error "hsr_top.sdc: set HSR_MODE to func or shift"
+}
+set mode $::env(HSR_MODE)
+
+# Clocks
+# clk and aclk come from one source and every aclk rising edge meets a clk rising edge,
+# so both are declared with edges at 0 and OpenSTA times the paths between them as synchronous.
+if {$mode eq "func"} {
+  set clk_period 1000
+  set aclk_period 2000
+} else {
+  set clk_period 10000
+  set aclk_period 10000
+}
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2}]] [get_ports clk]
+create_clock -name aclk -period $aclk_period -waveform [list 0 [expr {$aclk_period / 2}]] [get_ports aclk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode
+# scan_en selects the scan path of every flop and opens every clock gate, so each mode holds it constant.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The macro has a typical view only, so its delays carry 10% both ways.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# Drivers, loads and the kit's slew limit, which the partition's view does not carry
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {tag_valid tag_last tag_data*}]
+set_max_transition 320 [current_design]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set at_clk [at_mean_arrival clk]
+set at_aclk [at_mean_arrival aclk]
+
+# Budgets: the interfaces' own in func, half the period elsewhere
+set clk_half [expr {$clk_period / 2}]
+set aclk_half [expr {$aclk_period / 2}]
+if {$mode eq "func"} {
+  set record_budget 450
+  set tag_budget 550
+  set axi_budget 800
+} else {
+  set record_budget $clk_half
+  set tag_budget $clk_half
+  set axi_budget $aclk_half
+}
+
+# Each port gets its delay once, -min 0 and -max the budget
+foreach {command ports clock budget} [list \
+  set_input_delay  [get_ports {rec_valid rec_data*}]                       $at_clk  $record_budget \
+  set_output_delay [get_ports rec_ready]                                   $at_clk  $record_budget \
+  set_input_delay  [get_ports tag_ready]                                   $at_clk  $tag_budget \
+  set_output_delay [get_ports {tag_valid tag_last tag_data*}]              $at_clk  $tag_budget \
+  set_input_delay  [get_ports -filter "direction == input" s_axi_*]       $at_aclk $axi_budget \
+  set_output_delay [get_ports -filter "direction == output" s_axi_*]      $at_aclk $axi_budget \
+  set_input_delay  [get_ports {rst_n scan_en scan_in*}]                    $at_clk  $clk_half \
+  set_output_delay [get_ports scan_out*]                                   $at_clk  $clk_half \
+  set_input_delay  [get_ports aresetn]                                     $at_aclk $aclk_half] {
+  $command {*}$clock -max $budget $ports
+  $command {*}$clock -min 0 $ports
+}
+
+# Scan ports in func
+# scan_en is held at 0 in func, so every scan flop selects its functional input
+# and no value at scan_in reaches a register, and scan_out carries no data that
+# the interface defines. Their paths are timed in shift, where the chains run.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}
