@@ -600,39 +600,45 @@ sources.
 Sizes and margins
 -----------------
 
-The figures below start from the estimates in the requirements, about
-24,000 cells a partition and 16,000 in the top. Each one that depends on a
-cell count is replaced by the figure from the first synthesis when that is
-recorded.
+The requirements estimated about 24,000 cells a partition and 16,000 in the
+top. The first synthesis (run record *Partition: first synthesis and
+placement*) gave 45,893 cells and 6,798 flops for the partition, and the top
+synthesis gave 6,265 cells with 2,182 flops, so the planned partition size
+is corrected to the synthesized count. The lane count and the function are
+unchanged.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-At about 0.12 um2 a cell, 24,000 cells take 2,880 um2. At 62% utilization
-the outline is 4,645 um2. At 2:1, ``2w^2 = 4,645 um2`` gives
-``w = 48.2 um``, so the outline is about 48 um wide and 96 um tall. The
-first-synthesis cell count replaces the 24,000. ``flow/eval/2_floorplan.tcl``
-repeats this arithmetic from the synthesized cell area, scan flops included,
-and prints the outline.
+The synthesized partition, with its scan flops and taps, takes about
+6,100 um2 of cells. At 62% utilization the core needs about 9,850 um2, and
+at a height of about twice the width, ``2w^2 = 9,850 um2`` gives
+``w = 70.2 um``. The floorplan script repeats this arithmetic from the
+synthesized cell area, rounds to the row and track grid, and adds the
+margin around the core, which gives a die of 73.926 x 144.720 um (core
+71.334 x 142.560 um, 62.4% at the floorplan, 64% after placement).
 
 Die outline
 ~~~~~~~~~~~
 
 The macro is 8.36 um wide and 28 um tall.
 
-* Width: two partitions (2 x 48 um), two channels (2 x 10 um), four macro
-  columns (4 x 8.36 um) and the centre strip (15 um) give 164.4 um.
-* Height: four partitions (4 x 96 um) and three channels (3 x 10 um) give
-  414 um. Column A (3 x 28 = 84 um) fits beside a 96 um partition with 6 um
-  to spare at each end.
+* Width: two partitions (2 x 73.926 um), two channels (2 x 9.990 um), four
+  macro columns (4 x 8.36 um) and the centre strip (15.052 um) give
+  216.324 um.
+* Height: four partitions (4 x 144.720 um), three channels (3 x 8.64 um) and
+  one row at each end (0.81 um) give 605.610 um. Partitions sit on a
+  2.16 um grid, on which rows and M4 tracks line up, so the channel between
+  partitions is 8.64 um, the largest step under 10 um.
 
-The first estimate is therefore about 164 x 414 um (67,900 um2).
-``flow/top/2_floorplan.tcl`` derives the die in the same way from the
-partition's LEF, the macro size, the channel limit and the top's cell area,
-and prints each term. The top's
-16,000 cells (about 1,900 um2) fit in the centre strip (15 x 414 = 6,210 um2)
-at about 31%, which leaves the strip room for the broadcast buffers and the
-tag fan-out.
+The die is therefore 216.324 x 605.610 um (131,009 um2), against the first
+estimate of about 164 x 414 um from the planned cell count. Column A
+(3 x 28 = 84 um) stands beside a 144.72 um partition with room to align
+each depth macro with the partition pins that serve it.
+``flow/top/2_floorplan.tcl`` derives the die from the partition's LEF, the
+macro size, the channel limit and the top's cell area, and prints each
+term. The top's cells fill about 16% of the centre strip after placement,
+which leaves room for the broadcast buffers and the tag fan-out.
 
 Spine crossing
 ~~~~~~~~~~~~~~
@@ -643,7 +649,8 @@ partition and the centre strip crosses there. For one partition that is the
 record (257), the tag write (31), the clear and its values (47), scan (41
 with 20 chains), ``prim_credit``, ``done``, two ``stat_*`` pulses and the
 reset, 381 nets. Over the 84 um of column A, M6 at a 0.064 um pitch has
-1,312 tracks, so the crossing uses 29% of them. The depth nets (406) run
+1,312 tracks, so the crossing uses 29% of them, and fewer over the taller
+slot of the synthesized outline. The depth nets (406) run
 from the partition pins to column A inside the channel.
 
 Partition pins
@@ -652,8 +659,8 @@ Partition pins
 The partition ports add up to 791 pins with 20 scan chains, of which 406
 are depth read and write. M4 has a 0.048 um pitch, so the 96 um edge holds
 2,000 tracks. With a pin on every second track (the macro's own pin pitch)
-there are 1,000 sites, and the pins take 79% of them. A larger outline only
-adds sites. ``part_id`` is tied inside the channel.
+there are 1,000 sites, and the pins would take 79% of them. The synthesized
+outline has a 144.72 um edge with about 1,500 sites, so the pins take 53%. ``part_id`` is tied inside the channel.
 
 Depth read and write paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
