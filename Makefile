@@ -13,9 +13,10 @@ SIGNOFF ?= signoff
 STAMP := flow/common/stamp.sh
 RUN := flow/common/run_stage.sh
 COMMON := flow/common/settings.tcl flow/common/procs.tcl flow/eval/settings.tcl
+BACKEND := $(COMMON) flow/eval/backend.tcl
 
-.PHONY: all ci signoff-function eval eval-synth eval-floorplan eval-pins eval-pdn \
-  eval-scan eval-place eval-views eval-check eval-check-bad eval-early eval-ci \
+.PHONY: all ci top-synth-early signoff-function eval eval-synth eval-floorplan eval-pins eval-pdn \
+  eval-scan eval-place eval-cts eval-repair eval-grt eval-route eval-eco eval-final eval-views eval-signoff eval-check eval-check-bad eval-early eval-ci \
   eval-times clean-eval FORCE
 
 all: eval-views
@@ -36,7 +37,16 @@ eval-pins: $(EVAL_OUT)/3_pins.odb
 eval-pdn: $(EVAL_OUT)/4_pdn.odb
 eval-scan: $(EVAL_OUT)/5_scan.odb
 eval-place: $(EVAL_OUT)/6_place.odb
-eval-views: $(EVAL_OUT)/views/hsr_eval.lef $(foreach corner,$(EVAL_CORNERS),$(EVAL_OUT)/views/hsr_eval_$(corner).lib)
+eval-cts: $(EVAL_OUT)/7_cts.odb
+eval-repair: $(EVAL_OUT)/8_repair.odb
+eval-grt: $(EVAL_OUT)/9_grt.odb
+eval-route: $(EVAL_OUT)/10_route.odb
+eval-eco: $(EVAL_OUT)/11_eco.odb
+eval-final: $(EVAL_OUT)/6_final.odb $(EVAL_OUT)/6_final.gds
+EVAL_VIEW_FILES := $(EVAL_OUT)/views/hsr_eval.lef $(foreach corner,$(EVAL_CORNERS),$(EVAL_OUT)/views/hsr_eval_$(corner).lib)
+
+eval-views: $(EVAL_OUT)/6_final.odb
+	@$(MAKE) --no-print-directory $(EVAL_VIEW_FILES)
 
 # Synthesis
 $(EVAL_OUT)/1_synth.hash: FORCE
@@ -78,7 +88,79 @@ $(EVAL_OUT)/6_place.hash: $(EVAL_OUT)/5_scan.odb FORCE
 $(EVAL_OUT)/6_place.odb: $(EVAL_OUT)/6_place.hash
 	@$(RUN) eval-place $(EVAL_LOGS)/6_place.log env $(EVAL_ENV) $(OPENROAD) flow/eval/6_place.tcl
 
-# Views for the top, one session a corner
+# Clock tree
+$(EVAL_OUT)/7_cts.hash: $(EVAL_OUT)/6_place.odb FORCE
+	@$(STAMP) $@ $< flow/eval/7_cts.tcl $(EVAL_SDC) $(BACKEND)
+
+$(EVAL_OUT)/7_cts.odb: $(EVAL_OUT)/7_cts.hash
+	@$(RUN) eval-cts $(EVAL_LOGS)/7_cts.log env $(EVAL_ENV) $(OPENROAD) flow/eval/7_cts.tcl
+
+$(EVAL_OUT)/8_repair.hash: $(EVAL_OUT)/7_cts.odb FORCE
+	@$(STAMP) $@ $< flow/eval/8_repair.tcl $(EVAL_SDC) $(BACKEND)
+
+$(EVAL_OUT)/8_repair.odb: $(EVAL_OUT)/8_repair.hash
+	@$(RUN) eval-repair $(EVAL_LOGS)/8_repair.log env $(EVAL_ENV) $(OPENROAD) flow/eval/8_repair.tcl
+
+# Global and detailed routing
+$(EVAL_OUT)/9_grt.hash: $(EVAL_OUT)/8_repair.odb FORCE
+	@$(STAMP) $@ $< flow/eval/9_grt.tcl $(EVAL_SDC) $(BACKEND)
+
+$(EVAL_OUT)/9_grt.odb: $(EVAL_OUT)/9_grt.hash
+	@$(RUN) eval-grt $(EVAL_LOGS)/9_grt.log env $(EVAL_ENV) $(OPENROAD) flow/eval/9_grt.tcl
+
+$(EVAL_OUT)/10_route.hash: $(EVAL_OUT)/9_grt.odb FORCE
+	@$(STAMP) $@ $< flow/eval/10_route.tcl $(EVAL_SDC) $(BACKEND)
+
+$(EVAL_OUT)/10_route.odb: $(EVAL_OUT)/10_route.hash
+	@$(RUN) eval-route $(EVAL_LOGS)/10_route.log env $(EVAL_ENV) $(OPENROAD) flow/eval/10_route.tcl
+
+# Repair of the last violations on the routed database
+$(EVAL_OUT)/11_eco.hash: $(EVAL_OUT)/10_route.odb FORCE
+	@$(STAMP) $@ $< flow/eval/11_eco.tcl $(EVAL_SDC) $(BACKEND)
+
+$(EVAL_OUT)/11_eco.odb: $(EVAL_OUT)/11_eco.hash
+	@$(RUN) eval-eco $(EVAL_LOGS)/11_eco.log env $(EVAL_ENV) $(OPENROAD) flow/eval/11_eco.tcl
+
+# Final database, netlist and GDS
+$(EVAL_OUT)/12_finish.hash: $(EVAL_OUT)/11_eco.odb FORCE
+	@$(STAMP) $@ $< flow/eval/12_finish.tcl $(BACKEND)
+
+$(EVAL_OUT)/6_final.odb: $(EVAL_OUT)/12_finish.hash
+	@$(RUN) eval-finish $(EVAL_LOGS)/12_finish.log env $(EVAL_ENV) $(OPENROAD) flow/eval/12_finish.tcl
+
+# The technology file names its LEFs relative to the DEF's folder, as the
+# platform's flow does, or the stream loses its vias with a warning only.
+EVAL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+EVAL_CELL_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(EVAL_OUT)/6_final.gds: $(EVAL_OUT)/6_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(EVAL_OUT)/klayout.lyt \
+	  --lef-files $(EVAL_LEFS) --reference-dir $(EVAL_OUT)
+	@$(RUN) eval-gds $(EVAL_LOGS)/12_gds.log klayout -zz -rd design_name=hsr_eval \
+	  -rd in_def=$(EVAL_OUT)/6_final.def -rd in_files="$(EVAL_CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(EVAL_OUT)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py
+
+# Views for the top from the routed database, one session a corner
+# The rules stand only once the routed database exists, so that the top's
+# stages read the earlier views and never start this back end themselves.
+ifneq ($(wildcard $(EVAL_OUT)/6_final.odb),)
+$(EVAL_OUT)/13_views.hash: $(EVAL_OUT)/6_final.odb FORCE
+	@$(STAMP) $@ $< flow/eval/13_views.tcl flow/eval/13_abstract.tcl $(EVAL_SDC) $(BACKEND)
+
+$(EVAL_OUT)/views/hsr_eval.lef: $(EVAL_OUT)/13_views.hash
+	@$(RUN) eval-abstract $(EVAL_LOGS)/13_abstract.log env $(EVAL_ENV) $(OPENROAD) flow/eval/13_abstract.tcl
+
+$(EVAL_OUT)/views/hsr_eval_%.lib: $(EVAL_OUT)/13_views.hash
+	@$(RUN) eval-view-$* $(EVAL_LOGS)/13_views_$*.log \
+	  env $(EVAL_ENV) VIEW_CORNER=$$(tr a-z A-Z <<< $*) $(OPENROAD) flow/eval/13_views.tcl
+else
+# Before the partition is routed, views come from its placement, which is
+# what CI gives the top's synthesis and early run.
 $(EVAL_OUT)/7_views.hash: $(EVAL_OUT)/6_place.odb FORCE
 	@$(STAMP) $@ $< flow/eval/7_views.tcl flow/eval/7_abstract.tcl $(EVAL_SDC) $(COMMON)
 
@@ -88,6 +170,13 @@ $(EVAL_OUT)/views/hsr_eval.lef: $(EVAL_OUT)/7_views.hash
 $(EVAL_OUT)/views/hsr_eval_%.lib: $(EVAL_OUT)/7_views.hash
 	@$(RUN) eval-view-$* $(EVAL_LOGS)/7_views_$*.log \
 	  env $(EVAL_ENV) VIEW_CORNER=$$(tr a-z A-Z <<< $*) $(OPENROAD) flow/eval/7_views.tcl
+endif
+
+# Sign-off of the partition, in its own folder
+EVAL_SIGNOFF_OUT ?= build/signoff/hsr_eval
+
+eval-signoff: $(EVAL_OUT)/6_final.gds eval-views
+	$(SIGNOFF) run signoff/hsr_eval.toml -j 4 --out $(EVAL_SIGNOFF_OUT)
 
 # Floorplan and scan check, on the flow's own output and on a bad case
 eval-check: $(EVAL_OUT)/6_place.odb
@@ -105,7 +194,7 @@ eval-check-bad:
 
 # Constraints and taps by signoff's early run
 eval-early: $(EVAL_OUT)/6_place.odb
-	$(SIGNOFF) run signoff/hsr_eval.toml --early $(EVAL_OUT)/6_place.odb
+	$(SIGNOFF) run signoff/hsr_eval.toml --early $(EVAL_OUT)/6_place.odb --out build/signoff/hsr_eval.early
 
 eval-times:
 	@cat $(EVAL_LOGS)/run_times.txt
@@ -117,10 +206,14 @@ clean-eval:
 
 # Continuous integration
 signoff-function:
-	$(SIGNOFF) run signoff/hsr_eval.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/hsr_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/hsr_eval.toml --only lock,design,bench,mutants -j 6 --out build/signoff/hsr_eval.function
+	$(SIGNOFF) run signoff/hsr_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/hsr_top.function
 
-ci: signoff-function eval-ci
+# Early run of the top on its synthesized netlist, which CI does not place
+top-synth-early: build/hsr_top/1_synth.v
+	$(SIGNOFF) run signoff/hsr_top.toml --early build/hsr_top/1_synth.v --out build/signoff/hsr_top.early
+
+ci: signoff-function eval-ci top-synth-early top-check-bad
 	@echo "ci: every step passed"
 
 FORCE:

@@ -14,10 +14,9 @@ sdc = ["constraints/hsr_eval_func.sdc"]
 name = "shift"
 sdc = ["constraints/hsr_eval_shift.sdc"]
 
+# The macros sit in the top, so the partition's bench needs only their model
 [[macro]]
 name = "fakeregfile_64x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "build/views/fakeregfile_64x64.lib" }
 model = ["macros/fakeregfile_64x64.sv"]
 
 [[inserted]]

@@ -1,0 +1,33 @@
+# Parasitics and timing view of hsr_eval at one corner
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] common procs.tcl]
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source [file join [file dirname [file normalize [info script]]] backend.tcl]
+set out $::env(EVAL_OUT)
+set corner $::env(VIEW_CORNER)
+set name [string tolower $corner]
+set views $out/views
+file mkdir $views
+set_thread_count $thread_count
+
+# Load one corner only, so that no arc takes another corner's delay
+read_db $out/6_final.odb
+read_timing_views $corner $repair_flavours
+
+# Extract the routed wires
+puts "views: extracting parasitics at $corner"
+set_layers
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $views/hsr_eval_$name.spef
+puts "views: wrote $views/hsr_eval_$name.spef"
+
+# Leave the clock port undriven, since the top's tree drives it
+set hsr_timing_view 1
+set ::clock_tree_built 1
+read_constraints $func_sdc $reports/13_views_${name}_sdc.log
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set lib $views/hsr_eval_$name.lib
+write_timing_model -library_name hsr_eval_$name -cell_name hsr_eval $lib
+puts "views: wrote $lib"

@@ -1,0 +1,48 @@
+# Timing repair of hsr_eval after the clock tree
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] common procs.tcl]
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source [file join [file dirname [file normalize [info script]]] backend.tcl]
+set out $::env(EVAL_OUT)
+set reports $out/reports
+set_thread_count $thread_count
+
+read_db $out/7_cts.odb
+read_corner_views $cts_corners $repair_flavours
+set_dont_use $dont_use_cells
+read_tree_constraints $func_sdc $reports/8_repair_sdc.log
+set_layers
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Buffer the scan enable and other nets that were constant in placement
+puts "repair: repair_design"
+set_max_fanout $repair_fanout [current_design]
+repair_design -max_utilization $repair_utilization
+estimate_parasitics -placement
+
+# Repair setup at SS, then hold at FF with a margin for extraction
+puts "repair: repair_timing setup"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+  -max_utilization $repair_utilization
+puts "repair: repair_timing hold"
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+
+# Legalize
+puts "repair: detailed placement"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# Report timing, the tree and the cell mix
+estimate_parasitics -placement
+write_timing_reports 8_repair $reports
+write_clock_reports 8_repair $reports
+report_cell_mix $reports/8_repair_cells.txt
+
+write_db $out/8_repair.odb
+puts "repair: wrote $out/8_repair.odb"

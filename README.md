@@ -1,0 +1,69 @@
+# Babahoyo-HSR
+
+Babahoyo-HSR is the tile hidden-surface removal engine of a mobile GPU. It
+takes 256-bit primitive records for one 32x32-pixel tile at 4x MSAA, tests
+coverage and depth for 64 samples a cycle in eight evaluator partitions
+(`hsr_eval`, hardened once and placed eight times), keeps depth and the
+winning tags in 40 two-port 64x64 macros in a central spine, and at the end
+of the tile sends the tags to the pixel scheduler as 256-bit beats. It is
+built on ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with configuration and
+status behind AXI4-Lite at 500 MHz.
+
+<img src="runs/hsr_top_place.png" width="110" alt="hsr_top after placement: partitions west and east, the macro spine and the centre strip">
+
+The design is not signed off. Both levels are placed; clock trees,
+routing, GDS and the full sign-off runs are the next work, and every open
+item is listed in `signoff/pending`.
+
+## Targets and results
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Sustained rate | at least 63.5 samples a cycle | 64.0 | bench `+test=sustained` on RTL |
+| Same-block bubbles | at most 1 | 0 | bench `+test=hazard` on RTL |
+| Partition setup slack at SS, 5% OCV, placed | no worse than -50 ps | -15.3 ps | run 2 |
+| Partition outline | about 2:1 at 62% | 73.9 x 144.7 um, 62.4% | run 2 |
+| Partition scan chains | at most 350 flops | 20 chains of at most 340 | run 2 |
+| SLVT share, partition | at most 28% | 3.9% | run 2 |
+| Top channels | at most 10 um | 9.99 um to the spine, 8.64 um between partitions | run 3 |
+| Top setup slack at SS, placed | 0 ps | -420 ps (partition views before their clock tree) | run 3 |
+| Hold at FF | 0 ps | not run | |
+| Flops behind clock gates | at least 92% | not measured on a netlist yet | |
+| Static IR drop | 3% (2% top, 1% partition) | not run | |
+| Idle and partial-load power | at most 15% and 45% of full load | not run | |
+| Sign-off at both levels | SIGNOFF PASS | not run in full | |
+
+Runs are listed in `runs/runs.rst`, each with a record beside it.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module a file |
+| `macros/` | simulation model of the kit macro `fakeregfile_64x64` |
+| `model/`, `tests/cases/` | Python reference model and the vectors that it generates |
+| `tb/` | self-checking top-level testbench |
+| `constraints/` | SDC of each level, modes `func` and `shift` |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and their make fragments |
+| `scripts/` | macro view generator, scan stitching, floorplan checks, pictures |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run table, run records and layout pictures |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs the
+sign-off command's lock, design, bench and mutant checks at both levels,
+the partition's flow through placement with its floorplan check (and that
+check on a bad input, where it must fail), and the sign-off command's early
+run on the placed partition and on the synthesized top.
+
+`make eval-place` and `make top-place` build each level through placement;
+build products go to `build/`, which is never committed.
+
+## Tools
+
+The project needs these tools on the path: `signoff` (the sign-off
+command), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5,
+Icarus Verilog, KLayout, GNU make and Python 3.11. It uses the ASAP7 kit
+and its OpenROAD platform from `$FLOW_HOME/platforms/asap7` where they lie.
