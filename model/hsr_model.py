@@ -103,12 +103,15 @@ SAMPLE_X = (16 * _columns + np.array([o[0] for o in SAMPLE_OFFSETS])[_samples]).
 SAMPLE_Y = (16 * _rows + np.array([o[1] for o in SAMPLE_OFFSETS])[_samples]).astype(np.int64)
 
 
+def top_left(a, b):
+    return a > 0 or (a == 0 and b > 0)
+
+
 def coverage(record):
     covered = np.ones(SAMPLE_X.shape, dtype=bool)
     for a, b, c in zip(record.a, record.b, record.c):
         value = a * SAMPLE_X + b * SAMPLE_Y + c
-        top_left = a > 0 or (a == 0 and b > 0)
-        covered &= (value > 0) | ((value == 0) & top_left)
+        covered &= (value > 0) | ((value == 0) & top_left(a, b))
     return covered
 
 
@@ -145,6 +148,34 @@ def covered_blocks(covered):
     return block_view(covered).any(axis=2)
 
 
+# Box of a block's eight sample positions, indexed [block row, block column]
+_block_rows, _block_columns = np.meshgrid(np.arange(PIXELS), np.arange(BLOCK_COLUMNS), indexing="ij")
+BOX_LEFT = 32 * _block_columns + 2
+BOX_RIGHT = 32 * _block_columns + 30
+BOX_TOP = 16 * _block_rows + 2
+BOX_BOTTOM = 16 * _block_rows + 14
+
+
+def box_blocks(record):
+    # Blocks that the walker issues: every edge on its own reaches its inside over the box
+    passed = np.ones(BOX_LEFT.shape, dtype=bool)
+    for a, b, c in zip(record.a, record.b, record.c):
+        largest = np.maximum(a * BOX_LEFT, a * BOX_RIGHT) + np.maximum(b * BOX_TOP, b * BOX_BOTTOM) + c
+        passed &= (largest >= 0) if top_left(a, b) else (largest > 0)
+    return passed.reshape(PARTITIONS, BLOCKS)
+
+
+def row_test(record):
+    # Partitions that queue the record
+    queued = np.ones(PARTITIONS, dtype=bool)
+    for p in range(PARTITIONS):
+        for a, b, c in zip(record.a, record.b, record.c):
+            largest = max(2 * a, 510 * a) + max(b * (64 * p + 2), b * (64 * p + 62)) + c
+            if not ((largest >= 0) if top_left(a, b) else (largest > 0)):
+                queued[p] = False
+    return queued
+
+
 class Engine:
     """Stored depth and tags of one tile, and the counters seen at the registers."""
 
@@ -171,7 +202,7 @@ class Engine:
         covered = coverage(record)
         blocks = covered_blocks(covered)
         self.block_count += int(blocks.sum())
-        self.prim_count += int(blocks.any(axis=1).sum())
+        self.prim_count += int(row_test(record).sum())
 
         depth = sample_depth(record)
         passed = covered & depth_test(record.func, depth, self.depth)
@@ -235,13 +266,19 @@ def check_rules():
     assert sample_depth(Record(z0=-129))[0, 0, 0] == 0
     assert sample_depth(Record(z0=(1 << 32)))[0, 0, 0] == DEPTH_MAX
     assert sample_depth(Record(z0=DEPTH_MAX * 256 + 127))[0, 0, 0] == DEPTH_MAX
+    # Covered blocks pass the box test, and blocks that pass it lie in partitions that queue
+    sliver = Record(a=(3, -5, 2), b=(-40, 41, -1), c=(4000, -3000, -20))
+    for record in (full, left, top, sliver):
+        walked = box_blocks(record)
+        assert not (covered_blocks(coverage(record)) & ~walked).any()
+        assert not (walked.any(axis=1) & ~row_test(record)).any()
     for record in (full, left, Record(z0=-5, zx=-3, zy=7, tag=0xBEEF, func=5)):
         assert Record.decode(record.encode()) == record
 
 
 if __name__ == "__main__":
     # Check the model, then regenerate the vectors
-    print("model: checking sample function and beat layout")
+    print("model: checking sample function, box test and beat layout")
     check_rules()
     check_layout()
     generator = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "generate_cases.py"

@@ -13,7 +13,9 @@ module hsr_tb;
   localparam int MAX_BEATS = MAX_TILES * TILE_BEATS;
   localparam int MAX_GROUPS = 8;
   localparam int GROUP_BASE = 8 + 2 * MAX_TILES;
-  localparam int INFO_WORDS = GROUP_BASE + 5 * MAX_GROUPS;
+  localparam int WALK_BASE = GROUP_BASE + 5 * MAX_GROUPS;
+  localparam int PAUSE_BASE = WALK_BASE + 2 * MAX_TILES;
+  localparam int INFO_WORDS = PAUSE_BASE + 2;
   localparam logic [31:0] MAGIC = 32'h4853_5231;
   localparam logic [255:0] EMPTY = {8{32'hDEAD_F00D}};
 
@@ -130,6 +132,9 @@ module hsr_tb;
   bit rec_junk = 1'b0;
   int tile_ends = 0;
   int intake_closed_from = NEVER;
+  int rec_mark = NEVER;
+  int rec_mark_cycle = 0;
+  int walk_latency = -1;
 
   // Beat receiver
   int stall_percent = 0;
@@ -239,6 +244,9 @@ module hsr_tb;
       end
       if (cycle >= intake_closed_from) begin
         fail($sformatf("record %0d taken at rec_* while the intake must be stopped", rec_next));
+      end
+      if (rec_next == rec_mark) begin
+        rec_mark_cycle <= cycle;
       end
     end
 
@@ -979,6 +987,80 @@ module hsr_tb;
     end
     wait_scene(40000);
     wait_idle();
+    check_counters();
+    check_walk_rate("walk");
+    check_walk_rate("span");
+    check_walk_rate("forward");
+  endtask
+
+  // Walk rate. Each tile keeps every block that passes the box test in one partition, so the
+  // time from its first record to its first beat is a fixed latency plus its walked blocks. The
+  // first tile measured sets the latency for every later scene.
+  task automatic check_walk_rate(input string name);
+    int first;
+    int last;
+    int partition;
+    int walked;
+    int elapsed;
+    int waited;
+    int pause_after;
+    int pause_cycles;
+    int held;
+    load_scene(name);
+    pause_after = int'(info[PAUSE_BASE]);
+    pause_cycles = int'(info[PAUSE_BASE+1]);
+    first = 0;
+    for (int tile = 0; tile < int'(info[2]); tile++) begin
+      partition = int'(info[WALK_BASE+2*tile]);
+      walked = int'(info[WALK_BASE+2*tile+1]);
+      last = first;
+      while (last < int'(info[1]) - 1 && !record_memory[last][TILE_END_BIT]) begin
+        last++;
+      end
+
+      // Offer the tile's records back to back on an idle engine, with the scene's pause
+      held = (pause_after > 0 && first + pause_after <= last) ? first + pause_after : last + 1;
+      rec_mark = first;
+      if (tile == 0) begin
+        arm_scene(held);
+      end else begin
+        rec_stop <= held;
+      end
+      @(negedge clk);
+      while (rec_next < held) begin
+        @(negedge clk);
+      end
+      repeat (pause_cycles) @(negedge clk);
+      rec_stop <= last + 1;
+      waited = 0;
+      while (rx_tiles <= tile) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("%s: tile %0d of partition %0d did not finish", name, tile, partition));
+          $finish;
+        end
+      end
+
+      // Compare the run time with the blocks that pass the box test
+      elapsed = rx_first_cycle - rec_mark_cycle;
+      note($sformatf("%s: partition %0d, %0d records, %0d walked blocks, %0d cycles to the first beat",
+                     name, partition, last - first, walked, elapsed));
+      if (walk_latency < 0) begin
+        walk_latency = elapsed - walked;
+      end else if (elapsed - walked != walk_latency) begin
+        fail($sformatf("%s: partition %0d took %0d cycles for %0d walked blocks, expected %0d",
+                       name, partition, elapsed, walked, walked + walk_latency));
+      end
+      wait_idle();
+      first = last + 1;
+    end
+    rec_mark = NEVER;
+    expected_records += longint'(info[1]);
+    expected_tiles += longint'(info[2]);
+    expected_blocks += longint'(info[3]);
+    expected_prims_min += longint'(info[4]);
+    expected_prims_max += longint'(info[5]);
     check_counters();
   endtask
 

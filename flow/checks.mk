@@ -1,0 +1,75 @@
+# Project checks beside signoff, included by the Makefile
+
+PYTHON ?= python3
+EVAL_OUT ?= build/hsr_eval
+TOP_OUT ?= build/hsr_top
+CHECKS_OUT ?= build/checks
+CHECK_CASES := tests/cases/checks
+
+# Databases read by the checks, the routed one once it exists
+CHECK_EVAL_DB ?= $(firstword $(wildcard $(EVAL_OUT)/6_final.odb) $(EVAL_OUT)/6_place.odb)
+CHECK_TOP_DB ?= $(firstword $(wildcard $(TOP_OUT)/6_final.odb) $(TOP_OUT)/5_place.odb)
+CHECK_SCAN_DB ?= $(CHECK_EVAL_DB)
+
+.PHONY: checks checks-bad check-xprop check-xprop-bad check-gating check-gating-bad \
+  check-vt check-vt-bad check-scan check-scan-bad check-power check-power-bad
+
+checks: check-xprop check-gating check-vt check-scan check-power
+checks-bad: check-xprop-bad check-gating-bad check-vt-bad check-scan-bad check-power-bad
+
+# Run a check on a bad input and demand that it fails as a check
+# Exit code 1 is a failed check. Any other failure means that the check did
+# not run, which must not count as the expected failure.
+define expect_failure
+	@status=0; $(2) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "$(1): the check failed the bad input, as it must"; \
+	elif [ $$status -eq 0 ]; then \
+	  echo "$(1): the check passed a bad input"; exit 1; \
+	else \
+	  echo "$(1): the check could not run on the bad input (exit $$status)"; exit 1; \
+	fi
+endef
+
+# Four-state reset simulation of the RTL top
+check-xprop:
+	$(PYTHON) scripts/check_xprop.py --work $(CHECKS_OUT)/xprop
+
+check-xprop-bad:
+	$(call expect_failure,check-xprop-bad,$(PYTHON) scripts/check_xprop.py \
+	  --patch $(CHECK_CASES)/xprop_tag_last_unreset.patch --work $(CHECKS_OUT)/xprop_bad)
+
+# Flops behind clock gates
+check-gating:
+	$(PYTHON) scripts/check_gating.py --eval $(CHECK_EVAL_DB) --top $(CHECK_TOP_DB) \
+	  --work $(CHECKS_OUT)/gating
+
+check-gating-bad:
+	$(call expect_failure,check-gating-bad,$(PYTHON) scripts/check_gating.py \
+	  --eval $(CHECK_CASES)/gating_bad.v --work $(CHECKS_OUT)/gating_bad)
+
+# SLVT share
+check-vt:
+	$(PYTHON) scripts/check_vt_share.py --eval $(CHECK_EVAL_DB) --top $(CHECK_TOP_DB) \
+	  --work $(CHECKS_OUT)/vt
+
+check-vt-bad:
+	$(call expect_failure,check-vt-bad,$(PYTHON) scripts/check_vt_share.py \
+	  --eval $(CHECK_CASES)/vt_bad.v --work $(CHECKS_OUT)/vt_bad)
+
+# Scan chains of the partition
+check-scan:
+	$(PYTHON) scripts/check_scan_shift.py $(CHECK_SCAN_DB) --work $(CHECKS_OUT)/scan
+
+check-scan-bad:
+	$(call expect_failure,check-scan-bad,$(PYTHON) scripts/check_scan_shift.py \
+	  $(CHECK_CASES)/scan_bad.v --work $(CHECKS_OUT)/scan_bad)
+
+# Standard-cell power of the sustained, partial and idle runs at TT
+check-power:
+	$(PYTHON) scripts/power/check_power.py --eval $(CHECK_EVAL_DB) --top $(CHECK_TOP_DB) \
+	  --work $(CHECKS_OUT)/power
+
+check-power-bad:
+	$(call expect_failure,check-power-bad,$(PYTHON) scripts/power/check_power.py \
+	  --reports $(CHECK_CASES)/power_bad)
