@@ -15,7 +15,7 @@ RUN := flow/common/run_stage.sh
 COMMON := flow/common/settings.tcl flow/common/procs.tcl flow/eval/settings.tcl
 BACKEND := $(COMMON) flow/eval/backend.tcl
 
-.PHONY: all ci top-synth-early signoff-function eval eval-synth eval-floorplan eval-pins eval-pdn \
+.PHONY: all ci ci-checks top-synth-early signoff-function eval eval-synth eval-floorplan eval-pins eval-pdn \
   eval-scan eval-place eval-cts eval-repair eval-grt eval-route eval-eco eval-final eval-views eval-signoff eval-check eval-check-bad eval-early eval-ci \
   eval-times clean-eval FORCE
 
@@ -206,17 +206,23 @@ clean-eval:
 
 # Continuous integration
 signoff-function:
-	$(SIGNOFF) run signoff/hsr_eval.toml --only lock,design,bench,mutants -j 6 --out build/signoff/hsr_eval.function
-	$(SIGNOFF) run signoff/hsr_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/hsr_top.function
+	$(SIGNOFF) run signoff/hsr_eval.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/hsr_eval.function
+	$(SIGNOFF) run signoff/hsr_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/hsr_top.function
 
 # Early run of the top on its synthesized netlist, which CI does not place
-top-synth-early: build/hsr_top/1_synth.v
+top-synth-early: build/hsr_top/1_synth.v $(foreach corner,tt ff,$(EVAL_OUT)/views/hsr_eval_$(corner).lib)
 	$(SIGNOFF) run signoff/hsr_top.toml --early build/hsr_top/1_synth.v --out build/signoff/hsr_top.early
 
-ci: signoff-function eval-ci top-synth-early top-check-bad
+# Own checks that need no top layout, and their bad inputs
+ci-checks: eval-place
+	$(MAKE) check-xprop check-scan CHECK_SCAN_DB=$(EVAL_OUT)/6_place.odb
+	$(MAKE) check-xprop-bad check-gating-bad check-vt-bad check-scan-bad
+
+ci: signoff-function eval-ci top-synth-early top-check-bad ci-checks
 	@echo "ci: every step passed"
 
 FORCE:
 
 # Top level
 -include flow/top.mk
+-include flow/checks.mk
