@@ -21,17 +21,25 @@ item is listed in `signoff/pending`.
 |---|---|---|---|
 | Sustained rate | at least 63.5 samples a cycle | 64.0 | bench `+test=sustained` on RTL |
 | Same-block bubbles | at most 1 | 0 | bench `+test=hazard` on RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 at both levels | sign-off `mutants` on RTL |
+| Line and branch coverage | at least 90% | 100% at both levels | sign-off `coverage` on RTL |
+| Control outputs known after reset | none unknown | none unknown in 967 cycles | `make check-xprop` on RTL |
 | Partition setup slack at SS, 5% OCV, placed | no worse than -50 ps | -15.3 ps | run 2 |
 | Partition outline | about 2:1 at 62% | 73.9 x 144.7 um, 62.4% | run 2 |
-| Partition scan chains | at most 350 flops | 20 chains of at most 340 | run 2 |
-| SLVT share, partition | at most 28% | 3.9% | run 2 |
+| Scan chains | at most 350 flops | partition: 20 chains of at most 340, shifted through | run 2, `make check-scan` |
+| SLVT share | at most 28% | partition 3.9%, top 0% | run 2 and 3, `make check-vt` |
+| Flops behind clock gates | at least 92% | partition 100%, top's own 93.2%, whole design 99.7% | run 2 and 3, `make check-gating` |
+| Idle power at TT | at most 15% of full load | 0.9% (estimate, placed netlists without clock tree) | run 2 and 3, `make check-power` |
+| Partial-load power at TT | at most 45% of full load | 19.1% (estimate, as above) | run 2 and 3, `make check-power` |
 | Top channels | at most 10 um | 9.99 um to the spine, 8.64 um between partitions | run 3 |
 | Top setup slack at SS, placed | 0 ps | -420 ps (partition views before their clock tree) | run 3 |
-| Hold at FF | 0 ps | not run | |
-| Flops behind clock gates | at least 92% | not measured on a netlist yet | |
+| Hold at FF | 0 ps | not run on a routed database | |
 | Static IR drop | 3% (2% top, 1% partition) | not run | |
-| Idle and partial-load power | at most 15% and 45% of full load | not run | |
 | Sign-off at both levels | SIGNOFF PASS | not run in full | |
+
+The power figures come from the RTL testbench's activity mapped onto the
+placed netlists by register name, with 1.2 mW counted for each macro; they
+are estimates until the routed netlists with their clock trees are measured.
 
 Runs are listed in `runs/runs.rst`, each with a record beside it.
 
@@ -53,10 +61,12 @@ Runs are listed in `runs/runs.rst`, each with a record beside it.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
-sign-off command's lock, design, bench and mutant checks at both levels,
-the partition's flow through placement with its floorplan check (and that
-check on a bad input, where it must fail), and the sign-off command's early
-run on the placed partition and on the synthesized top.
+sign-off command's lock, design, bench, coverage and mutant checks at both
+levels, the partition's flow through placement with its floorplan check,
+the sign-off command's early run on the placed partition and on the
+synthesized top, the reset and scan-shift checks, and each of the
+project's own checks on a bad input, where it must fail. It takes about
+16 minutes.
 
 `make eval-place` and `make top-place` build each level through placement;
 build products go to `build/`, which is never committed.
