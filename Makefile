@@ -122,11 +122,16 @@ $(EVAL_OUT)/11_eco.odb: $(EVAL_OUT)/11_eco.hash
 	@$(RUN) eval-eco $(EVAL_LOGS)/11_eco.log env $(EVAL_ENV) $(OPENROAD) flow/eval/11_eco.tcl
 
 # Final database, netlist and GDS
-$(EVAL_OUT)/12_finish.hash: $(EVAL_OUT)/11_eco.odb FORCE
+# EVAL_ECO=0 finishes from the routed database without the repair round.
+EVAL_ECO ?= 1
+EVAL_FINISH_SOURCE := $(if $(filter 0,$(EVAL_ECO)),10_route,11_eco)
+
+$(EVAL_OUT)/12_finish.hash: $(EVAL_OUT)/$(EVAL_FINISH_SOURCE).odb FORCE
 	@$(STAMP) $@ $< flow/eval/12_finish.tcl $(BACKEND)
 
 $(EVAL_OUT)/6_final.odb: $(EVAL_OUT)/12_finish.hash
-	@$(RUN) eval-finish $(EVAL_LOGS)/12_finish.log env $(EVAL_ENV) $(OPENROAD) flow/eval/12_finish.tcl
+	@$(RUN) eval-finish $(EVAL_LOGS)/12_finish.log \
+	  env $(EVAL_ENV) FINISH_SOURCE=$(EVAL_FINISH_SOURCE) $(OPENROAD) flow/eval/12_finish.tcl
 
 # The technology file names its LEFs relative to the DEF's folder, as the
 # platform's flow does, or the stream loses its vias with a warning only.
@@ -175,8 +180,11 @@ endif
 # Sign-off of the partition, in its own folder
 EVAL_SIGNOFF_OUT ?= build/signoff/hsr_eval
 
+# The run takes a while, so it goes to the background with its log.
 eval-signoff: $(EVAL_OUT)/6_final.gds eval-views
-	$(SIGNOFF) run signoff/hsr_eval.toml -j 4 --out $(EVAL_SIGNOFF_OUT)
+	@mkdir -p $(EVAL_LOGS)
+	nohup $(SIGNOFF) run signoff/hsr_eval.toml -j 4 --out $(EVAL_SIGNOFF_OUT) > $(EVAL_LOGS)/signoff.log 2>&1 &
+	@echo "eval-signoff: running in the background, log in $(EVAL_LOGS)/signoff.log, reports in $(EVAL_SIGNOFF_OUT)"
 
 # Floorplan and scan check, on the flow's own output and on a bad case
 eval-check: $(EVAL_OUT)/6_place.odb

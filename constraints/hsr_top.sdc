@@ -41,7 +41,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Drivers, loads and the kit's slew limit, which the partition's view does not carry
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The clock ports are left undriven while the top's own timing views are
+# written, since a driver there would be counted into every arc of the view.
+if {[info exists ::hsr_timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_load 10 [get_ports {tag_valid tag_last tag_data*}]
 set_max_transition 320 [current_design]
@@ -82,8 +88,9 @@ foreach {command ports clock budget} [list \
 # Scan ports in func
 # scan_en is held at 0 in func, so every scan flop selects its functional input
 # and no value at scan_in reaches a register, and scan_out carries no data that
-# the interface defines. Their paths are timed in shift, where the chains run.
+# the interface defines. Their setup is timed in shift, where the chains run.
+# Hold stays timed in func, so that every scan endpoint keeps a check.
 if {$mode eq "func"} {
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 }

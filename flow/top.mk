@@ -14,19 +14,27 @@ TOP_SDC := constraints/hsr_top.sdc
 EVAL_VIEWS ?= $(EVAL_OUT)/views
 MACRO_LIB ?= build/views/fakeregfile_64x64.lib
 TOP_VIEWS := $(EVAL_VIEWS)/hsr_eval.lef $(EVAL_VIEWS)/hsr_eval_ss.lib $(MACRO_LIB)
+TOP_CORNER_VIEWS := $(TOP_VIEWS) $(EVAL_VIEWS)/hsr_eval_tt.lib $(EVAL_VIEWS)/hsr_eval_ff.lib
 TOP_ENV := TOP_OUT=$(TOP_OUT) EVAL_VIEWS=$(EVAL_VIEWS) MACRO_LIB=$(MACRO_LIB)
 TOP_LOGS := $(TOP_OUT)/logs
 TOP_COMMON := flow/common/settings.tcl flow/common/procs.tcl flow/top/settings.tcl
+TOP_BACKEND := $(TOP_COMMON) flow/top/backend.tcl
 
-.PHONY: top top-synth top-floorplan top-pins top-pdn top-place top-check top-check-bad \
-  top-early top-ci top-times clean-top FORCE
+.PHONY: top top-synth top-floorplan top-pins top-pdn top-place top-scan top-cts top-route \
+  top-finish top-eco top-views top-signoff top-check top-check-bad top-early top-ci top-times clean-top FORCE
 
-top: top-place
+top: top-finish
 top-synth: $(TOP_OUT)/1_synth.v
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
 top-pins: $(TOP_OUT)/3_pins.odb
 top-pdn: $(TOP_OUT)/4_pdn.odb
 top-place: $(TOP_OUT)/5_place.odb
+top-scan: $(TOP_OUT)/6_scan.odb
+top-cts: $(TOP_OUT)/8_repair.odb
+top-route: $(TOP_OUT)/10_route.odb
+top-eco: $(TOP_OUT)/11_eco.odb
+top-finish: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds top-views
+top-views: $(TOP_OUT)/views/hsr_top.lef $(foreach corner,ss tt ff,$(TOP_OUT)/views/hsr_top_$(corner).lib)
 
 # Macro timing view without power tables
 build/views/fakeregfile_64x64.hash: FORCE
@@ -68,6 +76,86 @@ $(TOP_OUT)/5_place.hash: $(TOP_OUT)/4_pdn.odb FORCE
 
 $(TOP_OUT)/5_place.odb: $(TOP_OUT)/5_place.hash
 	@$(RUN) top-place $(TOP_LOGS)/5_place.log env $(TOP_ENV) $(OPENROAD) flow/top/5_place.tcl
+
+# Scan flops and chains
+$(TOP_OUT)/6_scan.hash: $(TOP_OUT)/5_place.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) flow/top/6_scan.tcl $(TOP_BACKEND)
+
+$(TOP_OUT)/6_scan.odb: $(TOP_OUT)/6_scan.hash
+	@$(RUN) top-scan $(TOP_LOGS)/6_scan.log env $(TOP_ENV) $(OPENROAD) flow/top/6_scan.tcl
+
+# Clock tree, then repair at SS and FF
+# PARTITION_TREE_PS=0 balances against partition views written before the
+# partition's own tree, whose data arcs take an ideal clock.
+$(TOP_OUT)/7_cts.hash: $(TOP_OUT)/6_scan.odb FORCE
+	@$(STAMP) $@ $< $(TOP_VIEWS) $(TOP_SDC) flow/top/7_cts.tcl $(TOP_BACKEND) partition_tree_$(PARTITION_TREE_PS)
+
+$(TOP_OUT)/7_cts.odb: $(TOP_OUT)/7_cts.hash
+	@$(RUN) top-cts $(TOP_LOGS)/7_cts.log env $(TOP_ENV) $(OPENROAD) flow/top/7_cts.tcl
+
+$(TOP_OUT)/8_repair.hash: $(TOP_OUT)/7_cts.odb FORCE
+	@$(STAMP) $@ $< $(TOP_CORNER_VIEWS) $(TOP_SDC) flow/top/8_repair.tcl $(TOP_BACKEND)
+
+$(TOP_OUT)/8_repair.odb: $(TOP_OUT)/8_repair.hash
+	@$(RUN) top-repair $(TOP_LOGS)/8_repair.log env $(TOP_ENV) $(OPENROAD) flow/top/8_repair.tcl
+
+# Global routing with repair and fill, then detailed routing
+$(TOP_OUT)/9_grt.hash: $(TOP_OUT)/8_repair.odb FORCE
+	@$(STAMP) $@ $< $(TOP_CORNER_VIEWS) $(TOP_SDC) flow/top/9_grt.tcl $(TOP_BACKEND)
+
+$(TOP_OUT)/9_grt.odb: $(TOP_OUT)/9_grt.hash
+	@$(RUN) top-grt $(TOP_LOGS)/9_grt.log env $(TOP_ENV) $(OPENROAD) flow/top/9_grt.tcl
+
+$(TOP_OUT)/10_route.hash: $(TOP_OUT)/9_grt.odb FORCE
+	@$(STAMP) $@ $< flow/top/10_route.tcl $(TOP_BACKEND)
+
+$(TOP_OUT)/10_route.odb: $(TOP_OUT)/10_route.hash
+	@$(RUN) top-route $(TOP_LOGS)/10_route.log env $(TOP_ENV) $(OPENROAD) flow/top/10_route.tcl
+
+# Timing ECO on the routed database
+$(TOP_OUT)/11_eco.hash: $(TOP_OUT)/10_route.odb FORCE
+	@$(STAMP) $@ $< $(TOP_CORNER_VIEWS) $(TOP_SDC) flow/top/11_eco.tcl $(TOP_BACKEND)
+
+$(TOP_OUT)/11_eco.odb: $(TOP_OUT)/11_eco.hash
+	@$(RUN) top-eco $(TOP_LOGS)/11_eco.log env $(TOP_ENV) $(OPENROAD) flow/top/11_eco.tcl
+
+# Final database, netlist, parasitics, abstract and constraints
+$(TOP_OUT)/12_final.hash: $(TOP_OUT)/11_eco.odb FORCE
+	@$(STAMP) $@ $< $(TOP_CORNER_VIEWS) $(TOP_SDC) flow/top/12_final.tcl $(TOP_BACKEND)
+
+$(TOP_OUT)/6_final.odb $(TOP_OUT)/views/hsr_top.lef: $(TOP_OUT)/12_final.hash
+	@$(RUN) top-final $(TOP_LOGS)/12_final.log env $(TOP_ENV) $(OPENROAD) flow/top/12_final.tcl
+
+# Timing views, one corner a session
+$(TOP_OUT)/views/hsr_top_%.lib: $(TOP_OUT)/6_final.odb flow/top/12_views.tcl $(TOP_SDC)
+	@$(RUN) top-views-$* $(TOP_LOGS)/12_views_$*.log \
+	  env $(TOP_ENV) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/top/12_views.tcl
+
+# Stream out, merged with the cells' and the partition's layouts
+# The kit ships no layout of the macro, so its cell may stay empty.
+TOP_GDS_INPUTS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(EVAL_OUT)/6_final.gds
+TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(EVAL_VIEWS)/hsr_eval.lef
+
+$(TOP_OUT)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(TOP_LEFS)
+	sed 's,<lef-files>.*</lef-files>,$(foreach file,$(TOP_LEFS),<lef-files>$(abspath $(file))</lef-files>),' $< > $@
+
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(TOP_OUT)/klayout.lyt $(TOP_GDS_INPUTS)
+	@$(RUN) top-gds $(TOP_LOGS)/12_gds.log env GDS_ALLOW_EMPTY='fakeregfile_64x64' \
+	  klayout -zz -rd design_name=hsr_top -rd in_def=$(TOP_OUT)/6_final.def \
+	  -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(TOP_OUT)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py
+
+# Full sign-off of the top, started in the background
+TOP_SIGNOFF_OUT ?= build/signoff/hsr_top_full
+
+top-signoff:
+	@mkdir -p $(TOP_LOGS)
+	nohup $(SIGNOFF) run signoff/hsr_top.toml -j 4 --out $(TOP_SIGNOFF_OUT) > $(TOP_LOGS)/signoff.log 2>&1 &
+	@echo "top-signoff: running in the background, log in $(TOP_LOGS)/signoff.log, reports in $(TOP_SIGNOFF_OUT)"
 
 # Floorplan check, on the flow's own output and on a bad case
 top-check: $(TOP_OUT)/5_place.odb

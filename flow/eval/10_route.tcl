@@ -8,22 +8,27 @@ set reports $out/reports
 set_thread_count $thread_count
 
 read_db $out/9_grt.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
 
 # Route with the thread count pinned, so that runs repeat exactly
 puts "route: detailed routing"
 detailed_route -output_drc $reports/10_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -droute_end_iter $route_end_iteration -verbose 1
 
 # Stop on any router violation left
-set markers 0
-foreach marker_category [[ord::get_db_block] getMarkerCategories] {
-  incr markers [$marker_category getMarkerCount]
+set report $reports/10_route_drc.rpt
+if {![file exists $report]} {
+  write_db $out/10_route_failed.odb
+  error "route: the router wrote no violation report"
 }
+set channel [open $report]
+set markers [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
 puts "route: $markers violations left"
 if {$markers} {
   write_db $out/10_route_failed.odb
-  error "route: $markers violations left (see $reports/10_route_drc.rpt)"
+  error "route: $markers violations left (see $report)"
 }
 
 # Check antennas, although the kit states no antenna rules
@@ -49,4 +54,4 @@ foreach corner $cts_corners {
 }
 write_timing_reports 10_route $reports
 write_clock_reports 10_route $reports
-report_cell_mix $reports/10_route_cells.txt
+report_logic_mix $reports/10_route_cells.txt

@@ -74,6 +74,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Fill again before routing, since decap added after routing can break
+# spacing to the wires
+filler_placement $fill_cells
+global_connect
+
 # Reroute every net on a changed or moved cell
 set touched {}
 foreach inst [$block getInsts] {
@@ -96,22 +101,22 @@ dict for {name net} $touched {
 puts "eco: rerouting [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $reports/11_eco_congestion.rpt
 detailed_route -output_drc $reports/11_eco_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -droute_end_iter $route_end_iteration -verbose 1
 
-set markers 0
-foreach marker_category [$block getMarkerCategories] {
-  incr markers [$marker_category getMarkerCount]
+set report $reports/11_eco_drc.rpt
+if {![file exists $report]} {
+  write_db $out/11_eco_failed.odb
+  error "eco: the router wrote no violation report"
 }
+set channel [open $report]
+set markers [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
 puts "eco: $markers routing violations left"
 if {$markers} {
   write_db $out/11_eco_failed.odb
-  error "eco: $markers routing violations left (see $reports/11_eco_drc.rpt)"
+  error "eco: $markers routing violations left (see $report)"
 }
 
-# Fill again and connect the supplies
-filler_placement $fill_cells
-global_connect
 check_supply_pins
 check_placement -verbose
 
@@ -125,4 +130,4 @@ foreach corner $cts_corners {
   read_spef -corner $corner $out/11_eco.spef
 }
 write_timing_reports 11_eco $reports
-report_cell_mix $reports/11_eco_cells.txt
+report_logic_mix $reports/11_eco_cells.txt

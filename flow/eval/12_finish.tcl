@@ -7,7 +7,7 @@ set out $::env(EVAL_OUT)
 set reports $out/reports
 set_thread_count $thread_count
 
-read_db $out/11_eco.odb
+read_db $out/$::env(FINISH_SOURCE).odb
 
 # Check the grid, the supply pins and the placement once more
 global_connect

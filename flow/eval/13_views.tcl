@@ -6,6 +6,7 @@ source [file join [file dirname [file normalize [info script]]] backend.tcl]
 set out $::env(EVAL_OUT)
 set corner $::env(VIEW_CORNER)
 set name [string tolower $corner]
+set reports $out/reports
 set views $out/views
 file mkdir $views
 set_thread_count $thread_count
@@ -25,6 +26,10 @@ puts "views: wrote $views/hsr_eval_$name.spef"
 set hsr_timing_view 1
 set ::clock_tree_built 1
 read_constraints $func_sdc $reports/13_views_${name}_sdc.log
+
+# Read the parasitics again, since loads set after extraction are timed
+# wrongly until then
+read_spef $views/hsr_eval_$name.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

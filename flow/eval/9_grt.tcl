@@ -23,37 +23,23 @@ set route_options [expr {$resistance_aware ? "-resistance_aware" : ""}]
 global_route -congestion_iterations $congestion_iterations {*}$route_options \
   -congestion_report_file $reports/9_grt_congestion.rpt -verbose
 
-# Repair with global-route parasitics, then route the changes
-puts "grt: repair_design"
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-global_route -start_incremental
-repair_design -max_utilization $repair_utilization
-detailed_placement
-global_route -end_incremental {*}$route_options -congestion_report_file $reports/9_grt_congestion_design.rpt
-
-puts "grt: repair_timing"
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-  -max_utilization $repair_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
-detailed_placement
-global_route -end_incremental {*}$route_options -congestion_report_file $reports/9_grt_congestion_timing.rpt
-
 # Fill the rows before detailed routing, so that the router sees the fill
+# Filled before global routing, the decap cells' obstructions overflowed the
+# router's edge capacity (GRT-0228).
 puts "grt: filler placement"
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_supply_pins
 
-# Report timing and the cell mix
+# Report timing with global-route parasitics
+# Timing is repaired after detailed routing, on extracted parasitics. Repair
+# here, with incremental rerouting at 75% utilization, congested the routing
+# and took longer than a detailed route.
 estimate_parasitics -global_routing
 write_timing_reports 9_grt $reports
 write_clock_reports 9_grt $reports
-report_cell_mix $reports/9_grt_cells.txt
+report_logic_mix $reports/9_grt_cells.txt
 
 write_db $out/9_grt.odb
 puts "grt: wrote $out/9_grt.odb"

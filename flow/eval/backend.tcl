@@ -10,7 +10,6 @@ set cluster_diameter 10
 set clock_wire_layer M5
 set cts_corners {SS FF}
 set setup_corner SS
-set hold_corner FF
 set hold_margin 12
 set setup_margin 0
 
@@ -25,22 +24,17 @@ set resistance_aware 1
 # Detailed routing
 set route_end_iteration 64
 
-# Fill
-set fill_cells {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Fill, in both flavours, since each row segment takes the implant of its
+# neighbours
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
 }
 
 # Extraction
 set extraction_rules $platform_dir/rcx_patterns.rules
-
-# Stream out
-set klayout_tech $platform_dir/KLayout/asap7.lyt
-set layer_properties $platform_dir/KLayout/asap7.lyp
-set cell_gds [list \
-  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
-  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 
 # Read the kit's timing views for several corners in one session
 proc read_corner_views {corners flavours} {
@@ -62,6 +56,36 @@ proc read_tree_constraints {sdc log} {
   set ::clock_tree_built 1
   read_constraints $sdc $log
   unset_case_analysis [get_ports scan_en]
+}
+
+# Count cells by kind and flavour, leaving out fill and decap
+proc report_logic_mix {path} {
+  set counts [dict create cells 0 flops 0 clock_gates 0 buffers 0 LVT 0 SLVT 0 fill 0 taps 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $master]} {
+      dict incr counts fill
+      continue
+    }
+    if {[string match TAPCELL* $master]} {
+      dict incr counts taps
+      continue
+    }
+    dict incr counts cells
+    dict incr counts [expr {[string match *_ASAP7_75t_SL $master] ? "SLVT" : "LVT"}]
+    if {[regexp $::scan_flop_pattern $master]} { dict incr counts flops }
+    if {[regexp $::clock_gate_pattern $master]} { dict incr counts clock_gates }
+    if {[string match BUF* $master]} { dict incr counts buffers }
+  }
+  set channel [open $path w]
+  dict for {name number} $counts {
+    puts $channel [format "%-12s %7d" $name $number]
+    puts [format "cells: %-12s %7d" $name $number]
+  }
+  set share [expr {100.0 * [dict get $counts SLVT] / max(1, [dict get $counts cells])}]
+  puts $channel [format "%-12s %6.1f%%" slvt_share $share]
+  puts [format "cells: %-12s %6.1f%%" slvt_share $share]
+  close $channel
 }
 
 # Report slack at each corner, skew, latency and clock slew

@@ -1,0 +1,35 @@
+# Detailed routing of hsr_top
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] common procs.tcl]
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source [file join [file dirname [file normalize [info script]]] backend.tcl]
+set out $::env(TOP_OUT)
+set reports $out/reports
+set_thread_count $thread_count
+
+read_db $out/9_grt.odb
+read_top_timing $setup_corner $repair_flavours
+set_top_layers
+
+# Route at a fixed thread count, so that the run repeats exactly
+puts "route: detailed routing on $thread_count threads"
+detailed_route -output_drc $reports/10_route_drc.rpt \
+  -droute_end_iter $route_end_iteration -verbose 1
+
+# Check antennas and connect the supplies
+puts "route: antenna check"
+check_antennas -report_file $reports/10_route_antenna.txt
+global_connect
+check_supply_pins
+
+# Count the router's markers
+set markers 0
+if {[file exists $reports/10_route_drc.rpt]} {
+  set channel [open $reports/10_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+puts "route: $markers markers left by the router"
+
+write_db $out/10_route.odb
+puts "route: wrote $out/10_route.odb"

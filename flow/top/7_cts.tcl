@@ -1,0 +1,293 @@
+# Clock tree of hsr_top
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] common procs.tcl]
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source [file join [file dirname [file normalize [info script]]] backend.tcl]
+set out $::env(TOP_OUT)
+set reports $out/reports
+set_thread_count $thread_count
+
+# Load the slow corner alone
+# With several corners defined, the tree builder finds no layout for its dummy loads.
+read_db $out/6_scan.odb
+read_top_timing $setup_corner $repair_flavours
+set_dont_use $dont_use_cells
+set ::env(HSR_MODE) func
+read_constraints $top_sdc $reports/7_cts_sdc.log
+set_top_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Read the partition's own clock latency from its slow view
+# The view's tree arcs give the earliest and latest register. Their midpoint is
+# the latency that the top's registers follow, since a view written with the
+# partition's tree propagated folds that latency into its data arcs. A view
+# written before the tree has ideal data arcs, so it is balanced with
+# PARTITION_TREE_PS=0 instead.
+proc partition_tree_latency {lib} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} {
+    error "cts: no clk pin in $lib"
+  }
+  set body [string range $text $start [expr {$start + 1500}]]
+  set values {}
+  set pattern {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp [string map [list TYPE $type] $pattern] $body -> value]} {
+      error "cts: no $type arc on clk in $lib"
+    }
+    lappend values $value
+  }
+  return $values
+}
+lassign [partition_tree_latency $eval_views/hsr_eval_[string tolower $setup_corner].lib] tree_min tree_max
+if {[info exists ::env(PARTITION_TREE_PS)] && $::env(PARTITION_TREE_PS) ne ""} {
+  set partition_latency $::env(PARTITION_TREE_PS)
+  puts [format "cts: partition view gives %.0f to %.0f ps, overridden by PARTITION_TREE_PS = %s ps" \
+    $tree_min $tree_max $partition_latency]
+} else {
+  if {$tree_max - $tree_min > 150} {
+    error [format "cts: the partition view spreads its clock over %.0f to %.0f ps, so it has no tree yet" $tree_min $tree_max]
+  }
+  set partition_latency [expr {($tree_min + $tree_max) / 2.0}]
+  puts [format "cts: partition registers follow its clock pin by %.0f to %.0f ps, mean %.0f ps" \
+    $tree_min $tree_max $partition_latency]
+}
+
+# Take the macro and partition clock pins off the clock
+# The tree builder would put them on a macro tree of their own and balance it
+# coarsely. They get their own branches below, with the latency they need.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_sinks {}
+set partition_sinks {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[$master getName] eq $macro_cell && $pin in $macro_clock_pins} {
+    lappend macro_sinks $iterm
+  } elseif {[$master getName] eq $partition_cell && $pin eq $partition_clock_pin} {
+    lappend partition_sinks $iterm
+  } else {
+    continue
+  }
+  $iterm disconnect
+}
+puts "cts: [llength $macro_sinks] macro and [llength $partition_sinks] partition clock pins set apart"
+if {[llength $macro_sinks] != 80 || [llength $partition_sinks] != 8} {
+  error "cts: expected 80 macro and 8 partition clock pins on clk"
+}
+
+# Build the register trees of clk and aclk
+puts "cts: building the register trees"
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -repair_clock_nets
+set roots [dict create]
+foreach clock {clk aclk} {
+  set net [[$block findBTerm $clock] getNet]
+  if {[llength [$net getITerms]] != 1} {
+    error "cts: $clock drives [llength [$net getITerms]] pins, not one root buffer"
+  }
+  dict set roots $clock [lindex [$net getITerms] 0]
+}
+
+# Place a clock buffer and drive a list of pins from it
+proc place_clock_buffer {name master x y loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [$buffer findITerm A]
+}
+
+# Centre of a list of pins
+proc pin_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Build a branch from the port for groups of clock pins
+# Each group gets a buffer at its centre, and the groups of each half of the
+# die a buffer in the strip between them, so that every pin sees the same
+# number of stages over similar lengths. The root buffer stands at the die
+# centre and its input is left on the port net.
+proc clock_branch {name groups} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set halves [dict create north {} south {}]
+  dict for {group pins} $groups {
+    lassign [pin_centre $pins] x y
+    set input [place_clock_buffer "clock_${name}_$group" $::clock_buffer $x $y $pins]
+    dict lappend halves [expr {$y > $middle_y ? "north" : "south"}] $input
+  }
+  set inputs {}
+  dict for {half loads} $halves {
+    lassign [pin_centre $loads] x y
+    lappend inputs [place_clock_buffer "clock_${name}_$half" $::clock_buffer $middle_x $y $loads]
+  }
+  set root [place_clock_buffer "clock_${name}_root" $::feed_buffer $middle_x $middle_y $inputs]
+  $root connect $::clock_net
+  return $root
+}
+
+# Give every macro its own leaf buffer beside its clock pins
+# A macro clock pin loads 25 fF, so a buffer drives the two pins of one macro
+# only. The leaves are grouped by the partition that owns the macros.
+set macro_groups [dict create]
+set leaves 0
+foreach macro [lsort -unique [lmap iterm $macro_sinks {$iterm getInst}]] {
+  set pins [lmap iterm $macro_sinks {expr {[$iterm getInst] eq $macro ? $iterm : [continue]}}]
+  lassign [pin_centre $pins] x y
+  set leaf [place_clock_buffer "clock_macro_leaf_$leaves" $macro_leaf_buffer $x $y $pins]
+  incr leaves
+  regexp {^([^.]+)} [$macro getName] -> owner
+  dict lappend macro_groups $owner $leaf
+}
+dict set roots macro [clock_branch macro $macro_groups]
+
+# Group the partition clock pins by slot, west and east together
+set partition_groups [dict create]
+foreach iterm $partition_sinks {
+  regexp {u_eval_(\d+)$} [[$iterm getInst] getName] -> index
+  dict lappend partition_groups "slot_[expr {$index % 4}]" $iterm
+}
+dict set roots partition [clock_branch partition $partition_groups]
+global_connect
+
+# Measure the mean latency of a group of clock pins at the slow corner, in ps
+proc mean_latency {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict size $found]} {
+      error "cts: no clock reaches [sta::get_full_name $pin]"
+    }
+    set total [expr {$total + [lindex [dict values [lindex [dict values $found] 0]] 0]}]
+  }
+  return [expr {[sta::time_sta_ui $total] / [llength $pins]}]
+}
+proc pins_of {iterms} {
+  return [get_pins [lmap iterm $iterms {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+proc group_pins {group} {
+  switch $group {
+    clk - aclk {
+      return [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $group]]
+    }
+    partition { return [pins_of $::partition_sinks] }
+    macro { return [pins_of $::macro_sinks] }
+  }
+}
+proc measure_groups {} {
+  estimate_parasitics -placement
+  set found [dict create]
+  foreach group {clk aclk partition macro} {
+    dict set found $group [mean_latency [group_pins $group]]
+  }
+  return $found
+}
+
+# Set the targets from the slowest branch
+# The top's registers follow the partition's registers, aclk registers follow
+# clk registers, and the macros lead them.
+set latency [measure_groups]
+dict for {group value} $latency {
+  puts [format "cts: %-9s branch %6.1f ps before delay" $group $value]
+}
+set reference [tcl::mathfunc::max \
+  [dict get $latency clk] [dict get $latency aclk] \
+  [expr {[dict get $latency partition] + $partition_latency}] \
+  [expr {[dict get $latency macro] + $macro_clock_lead}]]
+set targets [dict create clk $reference aclk $reference \
+  partition [expr {$reference - $partition_latency}] macro [expr {$reference - $macro_clock_lead}]]
+
+# Insert delay buffers ahead of each branch root until it meets its target
+# Each buffer is added where the branch meets the port net, so the branch
+# below it keeps its balance.
+proc add_delay {group root index} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_buffer] "delay_${group}_$index"]
+  lassign [[$root getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set source [$root getNet]
+  set net [odb::dbNet_create $block "delay_${group}_${index}_net"]
+  $net setSigType CLOCK
+  $root disconnect
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $root connect $net
+}
+proc meet_targets {roots targets} {
+  foreach group {clk aclk partition macro} {
+    set root [dict get $roots $group]
+    set added 0
+    while {1} {
+      set now [mean_latency [group_pins $group]]
+      set short [expr {[dict get $targets $group] - $now}]
+      if {$added >= 40 || $short < 10} break
+      add_delay $group $root [llength [get_cells -quiet delay_${group}_*]]
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "cts: %-9s branch %6.1f ps after %d more delay buffers, target %6.1f ps" \
+      $group $now $added [dict get $targets $group]]
+  }
+  global_connect
+}
+meet_targets $roots $targets
+
+# Legalize the tree, then make up what legalization took off
+puts "cts: detailed placement"
+detailed_placement
+estimate_parasitics -placement
+meet_targets $roots $targets
+detailed_placement
+check_placement -verbose
+
+# Report the tree with the port budgets moved to it
+set ::clock_tree_built 1
+read_constraints $top_sdc $reports/7_cts_sdc_tree.log
+set latency [measure_groups]
+set figures [open $reports/7_cts_figures.txt w]
+foreach {name value} [list \
+  partition_tree_ps $partition_latency \
+  clk_register_ps [dict get $latency clk] \
+  aclk_register_ps [dict get $latency aclk] \
+  partition_pin_ps [dict get $latency partition] \
+  macro_pin_ps [dict get $latency macro] \
+  macro_lead_ps [expr {[dict get $latency partition] + $partition_latency - [dict get $latency macro]}] \
+  partition_offset_ps [expr {[dict get $latency partition] + $partition_latency - [dict get $latency clk]}]] {
+  puts $figures [format "%-20s %7.1f" $name $value]
+  puts [format "cts: %-20s %7.1f" $name $value]
+}
+close $figures
+set path $reports/7_cts_clock.txt
+close [open $path w]
+tee -append -file $path {report_clock_skew -setup -digits 1}
+tee -append -file $path {report_clock_latency -digits 1}
+tee -append -file $path {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+write_timing_reports 7_cts $reports
+report_cell_mix $reports/7_cts_cells.txt
+
+write_db $out/7_cts.odb
+puts "cts: wrote $out/7_cts.odb"

@@ -1,0 +1,61 @@
+# Global routing of hsr_top
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] common procs.tcl]
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source [file join [file dirname [file normalize [info script]]] backend.tcl]
+set out $::env(TOP_OUT)
+set reports $out/reports
+set_thread_count $thread_count
+
+read_db $out/8_repair.odb
+read_top_corners $cts_corners $repair_flavours
+set_dont_use $dont_use_cells
+read_tree_constraints $reports/9_grt_sdc.log
+set_top_layers
+
+# Route signals on M2 to M7, above the partitions on M6 and M7
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+puts "grt: global routing"
+pin_access
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $reports/9_grt_congestion.rpt -verbose
+
+# Repair with global-route parasitics, then route the changes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set held [hold_heavy_partition_nets 100]
+puts "grt: repair_design"
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/9_grt_congestion_design.rpt
+
+puts "grt: repair_timing"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/9_grt_congestion_timing.rpt
+if {[llength $held]} {
+  unset_dont_touch $held
+}
+
+# Fill the rows before detailed routing, so that the router sees the fill
+puts "grt: filler placement"
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# Report timing in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+write_timing_reports 9_grt $reports
+report_cell_mix $reports/9_grt_cells.txt
+
+write_db $out/9_grt.odb
+puts "grt: wrote $out/9_grt.odb"

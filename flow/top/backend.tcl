@@ -1,0 +1,104 @@
+# hsr_top scan, clock tree, routing and finishing settings
+
+# Scan: the top's own chains take the highest bits of scan_in and scan_out
+set top_scan_chains 8
+set scan_chain_limit 350
+set port_buffer_cell BUFx4_ASAP7_75t_L
+
+# Clock tree
+# The partition's clock pin carries its own tree, which the top's registers
+# must follow, and the macro clock pins lead the registers so that the macros'
+# input hold needs no delay cells.
+set clock_buffer BUFx12_ASAP7_75t_L
+set feed_buffer BUFx12f_ASAP7_75t_L
+set macro_leaf_buffer BUFx6f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set clock_wire_layer M5
+set macro_clock_lead 60
+set macro_clock_pins {rclk wclk}
+set partition_clock_pin clk
+set cts_corners {SS FF}
+set setup_corner SS
+set hold_corner FF
+set setup_margin 0
+set hold_margin 10
+
+# Read the timing views of several corners in one session
+proc read_top_corners {corners flavours} {
+  suppress_message STA 1212
+  define_corners {*}$corners
+  foreach corner $corners {
+    set partition_lib $::eval_views/hsr_eval_[string tolower $corner].lib
+    foreach lib [concat [liberty_files $corner $flavours] [list $::macro_lib $partition_lib]] {
+      if {![file readable $lib]} { error "missing view $lib" }
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Read the functional constraints with the tree counted
+# scan_en is left free, so that repair also sees the shift paths and their
+# hold. Its own paths to the scan flops and clock gates are left out of repair,
+# because both modes hold it constant and no sign-off corner times them.
+proc read_tree_constraints {log} {
+  set ::clock_tree_built 1
+  set ::env(HSR_MODE) func
+  read_constraints $::top_sdc $log
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
+# Keep repair off the nets into heavy partition inputs
+# A partition view written before the partition's own repair gives scan_en a
+# load of several pF, which no buffer drives within the slew limit (RSZ-0090).
+# Those nets are held until the partition's routed view replaces it. Returns
+# the held nets, for unset_dont_touch after repair.
+proc hold_heavy_partition_nets {limit} {
+  set held {}
+  foreach port [get_lib_pins */$::partition_cell/*] {
+    if {[get_property $port direction] ne "input"} continue
+    set capacitance [get_property $port capacitance]
+    if {$capacitance <= $limit} continue
+    set name [get_name $port]
+    foreach partition [get_cells -filter "ref_name == $::partition_cell" *] {
+      set pin [get_pins [get_full_name $partition]/$name]
+      set net [get_nets -of_objects $pin]
+      puts [format "repair: held %s, whose load %s has %.0f fF in the partition view" \
+        [get_full_name $net] [get_full_name $pin] $capacitance]
+      lappend held $net
+    }
+  }
+  if {[llength $held]} {
+    set_dont_touch $held
+  }
+  return $held
+}
+
+# Global routing
+# M2 and M3 carry the cell pins and the rails' vias in the strip, so the
+# router keeps more of their tracks free than above. M6 and M7 keep every
+# track, because the via stacks from the M5 straps to the M8 mesh already cut
+# most M6 tracks under the mesh over the macro columns, where records and tag
+# writes cross. With 0.20 there, 733 M6 gcells over the macros overflowed.
+set layer_adjustments {M2 0.50 M3 0.35 M4 0.15 M5 0.10 M6 0.0 M7 0.0}
+set congestion_iterations 100
+
+# Detailed routing
+set route_end_iteration 64
+
+# Fill, in both flavours, since repair swaps some cells to SLVT
+set fill_cells {
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
+  DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# Extraction and stream out
+set extraction_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
