@@ -131,7 +131,9 @@ the run table there is the current record.
        read path gains.
      - the top's clock tree step, which clocks the macro pins early, and the
        top's hold report after it
-     - step not yet written
+     - run 5 (record *First back-end pass of both levels*): the lead is
+       65 ps at SS but about 3 ps at FF, and hold at the depth macro inputs
+       misses by 4.1 ps at FF, so the finding is not yet closed
    * - R10
      - With interleaved rows, a primitive confined to two partitions' rows
        is at most two rows tall, so records arrive often. Every partition

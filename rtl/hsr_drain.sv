@@ -72,7 +72,6 @@ module hsr_drain
   logic [1:0]            count_q;
   logic [ENTRIES-1:0]    write_select_q;
   logic [ENTRIES-1:0]    read_select_q;
-  logic [ENTRIES-1:0]    entry_load;
   logic [ENTRIES-1:0][BEAT_BITS:0] entry_q;
   logic [BEAT_BITS:0]    head;
   logic [BEAT_BITS:0]    out_next;
@@ -200,19 +199,18 @@ module hsr_drain
   assign push = land_any & ~take_land;
   assign beat_taken = out_valid_q & tag_ready;
 
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_load[e] = push & write_select_q[e];
-    end
-  end
-
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic               entry_clk;
     logic [BEAT_BITS:0] data_q;
 
+    // Open the entry for every landing beat aimed at it
+    // The gate leaves tag_ready out of its enable, because a gate is clocked
+    // ahead of the registers and tag_ready comes late. A beat that goes
+    // straight to the output register also lands in this entry, which is free
+    // then because the read that brought it reserved room.
     hsr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_load[e]),
+      .enable      (land_any & write_select_q[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -250,15 +248,19 @@ module hsr_drain
   // Output register
   assign out_next = (count_q != 2'd0) ? head : {land_last_q, land_data};
 
+  // Open the output register while a beat waits for it
+  // tag_ready selects the load after the gate, for the same reason as above.
   hsr_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      ((count_q != 2'd0) | land_any),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    tag_data <= out_next[BEAT_BITS-1:0];
+    if (out_load) begin
+      tag_data <= out_next[BEAT_BITS-1:0];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -53,9 +53,13 @@ module hsr_feeder
   assign push = rec_valid & rec_ready;
 
   // Write queue entries straight from the pins
+  // The entry's gate opens whenever the pins could deliver into it, so that
+  // rec_valid stays out of the gate enable, which is clocked ahead of the
+  // registers. Without a transfer the entry takes the pins' value, and it is
+  // free then because ready_q says that the queue has room.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_load[e] = push & write_select_q[e];
+      entry_load[e] = rec_ready & write_select_q[e];
     end
   end
 

@@ -48,3 +48,23 @@ run that decided something is beside this table.
      - not run
      - 2,833
      - *Top: first placement on the placed partition*
+   * - 4
+     - ``hsr_eval``
+     - global route (detailed route unfinished)
+     - -53.0
+     - -8.99
+     - +2.8 (FF)
+     - 0
+     - 1,278 at the session's end
+     - not read
+     - *First back-end pass of both levels*
+   * - 5
+     - ``hsr_top``
+     - detailed route on the partition's placed views
+     - -62.3
+     - -0.147
+     - -4.1 (FF)
+     - 0
+     - 0
+     - not read
+     - *First back-end pass of both levels*

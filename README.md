@@ -11,9 +11,11 @@ status behind AXI4-Lite at 500 MHz.
 
 <img src="runs/hsr_top_place.png" width="110" alt="hsr_top after placement: partitions west and east, the macro spine and the centre strip">
 
-The design is not signed off. Both levels are placed; clock trees,
-routing, GDS and the full sign-off runs are the next work, and every open
-item is listed in `signoff/pending`.
+The design is not signed off. The partition has its clock tree and a global
+route without overflow, and its detailed route is not finished. The top is
+routed without markers on the partition's placement views. GDS, the
+hand-off views and the full sign-off runs are the next work, and the open
+items known so far are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,8 +34,9 @@ item is listed in `signoff/pending`.
 | Idle power at TT | at most 15% of full load | 0.9% (estimate, placed netlists without clock tree) | run 2 and 3, `make check-power` |
 | Partial-load power at TT | at most 45% of full load | 19.1% (estimate, as above) | run 2 and 3, `make check-power` |
 | Top channels | at most 10 um | 9.99 um to the spine, 8.64 um between partitions | run 3 |
-| Top setup slack at SS, placed | 0 ps | -420 ps (partition views before their clock tree) | run 3 |
-| Hold at FF | 0 ps | not run on a routed database | |
+| Top setup slack at SS | 0 ps | -62.3 ps routed, flow's own extraction, on the partition's placement views | run 5 |
+| Hold at FF | 0 ps | top -4.1 ps routed (run 5); partition +2.8 ps at global route (run 4) | run 4 and 5 |
+| Partition setup slack at SS after global route | 0 ps | -53.0 ps | run 4 |
 | Static IR drop | 3% (2% top, 1% partition) | not run | |
 | Sign-off at both levels | SIGNOFF PASS | not run in full | |
 
