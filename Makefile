@@ -17,7 +17,7 @@ BACKEND := $(COMMON) flow/eval/backend.tcl
 
 .PHONY: all ci ci-checks top-synth-early signoff-function eval eval-synth eval-floorplan eval-pins eval-pdn \
   eval-scan eval-place eval-cts eval-repair eval-grt eval-route eval-eco eval-final eval-views eval-signoff eval-check eval-check-bad eval-early eval-ci \
-  eval-times clean-eval FORCE
+  eval-times clean-eval signoff FORCE
 
 all: eval-views
 
@@ -90,7 +90,7 @@ $(EVAL_OUT)/6_place.odb: $(EVAL_OUT)/6_place.hash
 
 # Clock tree
 $(EVAL_OUT)/7_cts.hash: $(EVAL_OUT)/6_place.odb FORCE
-	@$(STAMP) $@ $< flow/eval/7_cts.tcl $(EVAL_SDC) $(BACKEND)
+	@$(STAMP) $@ $< flow/eval/7_cts.tcl scripts/scan_restitch.tcl scripts/scan_stitch.tcl $(EVAL_SDC) $(BACKEND)
 
 $(EVAL_OUT)/7_cts.odb: $(EVAL_OUT)/7_cts.hash
 	@$(RUN) eval-cts $(EVAL_LOGS)/7_cts.log env $(EVAL_ENV) $(OPENROAD) flow/eval/7_cts.tcl
@@ -179,12 +179,11 @@ endif
 
 # Sign-off of the partition, in its own folder
 EVAL_SIGNOFF_OUT ?= build/signoff/hsr_eval
+SIGNOFF_JOBS ?= 4
 
-# The run takes a while, so it goes to the background with its log.
 eval-signoff: $(EVAL_OUT)/6_final.gds eval-views
-	@mkdir -p $(EVAL_LOGS)
-	nohup $(SIGNOFF) run signoff/hsr_eval.toml -j 4 --out $(EVAL_SIGNOFF_OUT) > $(EVAL_LOGS)/signoff.log 2>&1 &
-	@echo "eval-signoff: running in the background, log in $(EVAL_LOGS)/signoff.log, reports in $(EVAL_SIGNOFF_OUT)"
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/hsr_eval.toml -j $(SIGNOFF_JOBS) --out $(EVAL_SIGNOFF_OUT) 2>&1 | tee build/signoff/hsr_eval.log
 
 # Floorplan and scan check, on the flow's own output and on a bad case
 eval-check: $(EVAL_OUT)/6_place.odb
@@ -224,10 +223,24 @@ top-synth-early: build/hsr_top/1_synth.v $(foreach corner,tt ff,$(EVAL_OUT)/view
 # Own checks that need no top layout, and their bad inputs
 ci-checks: eval-place
 	$(MAKE) check-xprop check-scan CHECK_SCAN_DB=$(EVAL_OUT)/6_place.odb
-	$(MAKE) check-xprop-bad check-gating-bad check-vt-bad check-scan-bad
+	$(MAKE) check-xprop-bad check-gating-bad check-vt-bad check-scan-bad check-flat-bad
 
 ci: signoff-function eval-ci top-synth-early top-check-bad ci-checks
 	@echo "ci: every step passed"
+
+# Every level from the RTL to GDS and views, then sign-off and the own checks
+# The partition is finished in a make of its own, so that the top's stages
+# are read with the rules of the routed partition's views. Every step runs
+# even when an earlier sign-off fails, and the target fails at the end.
+signoff:
+	$(MAKE) --no-print-directory eval-final
+	$(MAKE) --no-print-directory eval-views top-finish
+	@status=0; \
+	$(MAKE) --no-print-directory eval-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-bad || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi; \
+	echo "signoff: both levels signed off or open, and every own check passed"
 
 FORCE:
 

@@ -4,6 +4,7 @@ PYTHON ?= python3
 EVAL_OUT ?= build/hsr_eval
 TOP_OUT ?= build/hsr_top
 CHECKS_OUT ?= build/checks
+MACRO_LIB ?= build/views/fakeregfile_64x64.lib
 CHECK_CASES := tests/cases/checks
 
 # Databases read by the checks, the routed one once it exists
@@ -12,10 +13,11 @@ CHECK_TOP_DB ?= $(firstword $(wildcard $(TOP_OUT)/6_final.odb) $(TOP_OUT)/5_plac
 CHECK_SCAN_DB ?= $(CHECK_EVAL_DB)
 
 .PHONY: checks checks-bad check-xprop check-xprop-bad check-gating check-gating-bad \
-  check-vt check-vt-bad check-scan check-scan-bad check-power check-power-bad
+  check-vt check-vt-bad check-scan check-scan-bad check-power check-power-bad \
+  check-flat check-flat-bad
 
-checks: check-xprop check-gating check-vt check-scan check-power
-checks-bad: check-xprop-bad check-gating-bad check-vt-bad check-scan-bad check-power-bad
+checks: check-xprop check-gating check-vt check-scan check-power check-flat
+checks-bad: check-xprop-bad check-gating-bad check-vt-bad check-scan-bad check-power-bad check-flat-bad
 
 # Run a check on a bad input and demand that it fails as a check
 # Exit code 1 is a failed check. Any other failure means that the check did
@@ -73,3 +75,20 @@ check-power:
 check-power-bad:
 	$(call expect_failure,check-power-bad,$(PYTHON) scripts/power/check_power.py \
 	  --reports $(CHECK_CASES)/power_bad)
+
+# Flat timing of the top through the partitions' own cells and parasitics
+check-flat:
+	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_OUT)/6_final.v --eval-netlist $(EVAL_OUT)/6_final.v \
+	  --top-spef-ss $(TOP_OUT)/6_final.spef --top-spef-ff $(TOP_OUT)/6_final.spef \
+	  --eval-spef-ss $(EVAL_OUT)/views/hsr_eval_ss.spef --eval-spef-ff $(EVAL_OUT)/views/hsr_eval_ff.spef \
+	  --macro-lib $(MACRO_LIB) --work $(CHECKS_OUT)/flat
+
+# The bad case needs only the kit and its own files, so it runs without a layout
+FLAT_BAD := $(CHECK_CASES)/flat_bad
+
+check-flat-bad:
+	$(call expect_failure,check-flat-bad,$(PYTHON) scripts/flat_timing.py \
+	  --top-netlist $(FLAT_BAD)/top.v --eval-netlist $(FLAT_BAD)/block.v \
+	  --top-spef-ss $(FLAT_BAD)/top.spef --top-spef-ff $(FLAT_BAD)/top.spef \
+	  --eval-spef-ss $(FLAT_BAD)/block.spef --eval-spef-ff $(FLAT_BAD)/block.spef \
+	  --sdc $(FLAT_BAD)/constraints.sdc --partitions 2 --macros 0 --work $(CHECKS_OUT)/flat_bad)

@@ -94,7 +94,7 @@ $(TOP_OUT)/7_cts.odb: $(TOP_OUT)/7_cts.hash
 	@$(RUN) top-cts $(TOP_LOGS)/7_cts.log env $(TOP_ENV) $(OPENROAD) flow/top/7_cts.tcl
 
 $(TOP_OUT)/8_repair.hash: $(TOP_OUT)/7_cts.odb FORCE
-	@$(STAMP) $@ $< $(TOP_CORNER_VIEWS) $(TOP_SDC) flow/top/8_repair.tcl $(TOP_BACKEND)
+	@$(STAMP) $@ $< $(TOP_CORNER_VIEWS) $(TOP_SDC) flow/top/8_repair.tcl $(TOP_BACKEND) partition_tree_$(PARTITION_TREE_PS)
 
 $(TOP_OUT)/8_repair.odb: $(TOP_OUT)/8_repair.hash
 	@$(RUN) top-repair $(TOP_LOGS)/8_repair.log env $(TOP_ENV) $(OPENROAD) flow/top/8_repair.tcl
@@ -149,13 +149,13 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(TOP_OUT)/klayout.lyt $(TOP_GDS_
 	  -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(TOP_OUT)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py
 
-# Full sign-off of the top, started in the background
-TOP_SIGNOFF_OUT ?= build/signoff/hsr_top_full
+# Full sign-off of the top, in its own folder
+TOP_SIGNOFF_OUT ?= build/signoff/hsr_top
+SIGNOFF_JOBS ?= 4
 
-top-signoff:
-	@mkdir -p $(TOP_LOGS)
-	nohup $(SIGNOFF) run signoff/hsr_top.toml -j 4 --out $(TOP_SIGNOFF_OUT) > $(TOP_LOGS)/signoff.log 2>&1 &
-	@echo "top-signoff: running in the background, log in $(TOP_LOGS)/signoff.log, reports in $(TOP_SIGNOFF_OUT)"
+top-signoff: top-finish
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/hsr_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) 2>&1 | tee build/signoff/hsr_top.log
 
 # Floorplan check, on the flow's own output and on a bad case
 top-check: $(TOP_OUT)/5_place.odb

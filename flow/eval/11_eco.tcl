@@ -13,6 +13,11 @@ set_dont_use $dont_use_cells
 read_tree_constraints $func_sdc $reports/11_eco_sdc.log
 set_layers
 
+# Leave the scan enable's own paths out of repair
+# Every mode holds scan_en constant, so no sign-off corner times them, and at
+# global route they were half of the failing endpoints.
+set_false_path -from [get_ports scan_en]
+
 # Annotate both corners with the routing stage's extraction
 # Extraction in this session would drop the router's patches, so it runs
 # where the database has already been written.

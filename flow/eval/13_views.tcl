@@ -33,6 +33,10 @@ read_spef $views/hsr_eval_$name.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Write the constraints as read, for the parent
+write_sdc -no_timestamp $views/hsr_eval_func_$name.sdc
+puts "views: wrote $views/hsr_eval_func_$name.sdc"
+
 set lib $views/hsr_eval_$name.lib
 write_timing_model -library_name hsr_eval_$name -cell_name hsr_eval $lib
 puts "views: wrote $lib"

@@ -3,6 +3,7 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] common procs.tcl]
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source [file join [file dirname [file normalize [info script]]] backend.tcl]
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] scripts scan_restitch.tcl]
 set out $::env(EVAL_OUT)
 set reports $out/reports
 set_thread_count $thread_count
@@ -32,6 +33,13 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 puts "cts: detailed placement"
 detailed_placement
 check_placement -verbose
+
+# Stitch each chain again in the order of its leaf nets
+# Stitched in placement order, nearly every shift crossed from one leaf of
+# the tree to another, with up to 68 ps of skew between them, and hold repair
+# put about 7,000 buffers on scan inputs.
+puts "cts: stitching the scan chains by leaf"
+scan_restitch_by_leaf $scan_flop_pattern scan_in scan_out $reports/scan_chains_cts.txt
 
 # Report the tree with the port budgets moved to it
 set ::clock_tree_built 1

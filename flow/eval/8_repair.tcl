@@ -16,6 +16,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+puts "repair: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints miss before repair"
 
 # Buffer the scan enable and other nets that were constant in placement
 puts "repair: repair_design"

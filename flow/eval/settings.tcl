@@ -29,3 +29,8 @@ set scan_chain_limit 350
 # Modes
 set func_sdc constraints/hsr_eval_func.sdc
 set shift_sdc constraints/hsr_eval_shift.sdc
+
+# Threads, pinned so that runs repeat exactly
+# The partition is the long run of the build, and the top runs beside it at
+# the common setting of four.
+set thread_count 8

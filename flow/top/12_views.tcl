@@ -12,13 +12,15 @@ set_thread_count $thread_count
 # Load one corner only, so that no arc takes another corner's delay
 read_db $out/6_final.odb
 read_top_timing $corner $repair_flavours
-read_spef $out/6_final.spef
 
 # Leave the clock ports undriven: the parent's tree drives them
 set hsr_timing_view 1
 set ::clock_tree_built 1
 set ::env(HSR_MODE) func
 read_constraints $top_sdc $out/reports/12_views_[string tolower $corner]_sdc.log
+
+# Read the parasitics after the loads, which are timed wrongly otherwise
+read_spef $out/6_final.spef
 
 set lib $views/hsr_top_[string tolower $corner].lib
 write_timing_model -library_name hsr_top_[string tolower $corner] -cell_name hsr_top $lib

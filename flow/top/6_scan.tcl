@@ -90,7 +90,7 @@ set moved 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [set net [$bterm getNet]] eq "NULL"} continue
   set iterms [$net getITerms]
-  if {[llength $iterms] != 1 || ![string match TIE* [[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  if {[llength $iterms] != 1 || ![string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
   set box [[lindex [$bterm getBPins] 0] getBBox]
   [[lindex $iterms 0] getInst] setLocation [$box xMin] [$box yMin]
   incr moved

@@ -25,25 +25,6 @@ set db [ord::get_db]
 # partition's tree propagated folds that latency into its data arcs. A view
 # written before the tree has ideal data arcs, so it is balanced with
 # PARTITION_TREE_PS=0 instead.
-proc partition_tree_latency {lib} {
-  set channel [open $lib]
-  set text [read $channel]
-  close $channel
-  set start [string first {pin("clk")} $text]
-  if {$start < 0} {
-    error "cts: no clk pin in $lib"
-  }
-  set body [string range $text $start [expr {$start + 1500}]]
-  set values {}
-  set pattern {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp [string map [list TYPE $type] $pattern] $body -> value]} {
-      error "cts: no $type arc on clk in $lib"
-    }
-    lappend values $value
-  }
-  return $values
-}
 lassign [partition_tree_latency $eval_views/hsr_eval_[string tolower $setup_corner].lib] tree_min tree_max
 if {[info exists ::env(PARTITION_TREE_PS)] && $::env(PARTITION_TREE_PS) ne ""} {
   set partition_latency $::env(PARTITION_TREE_PS)
@@ -85,9 +66,19 @@ if {[llength $macro_sinks] != 80 || [llength $partition_sinks] != 8} {
 puts "cts: building the register trees"
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
+
+# Give each port one root pin
+# The tree builder may add delay buffers beside its root buffer on the port
+# net. A head buffer then drives them all, so that delay for the whole tree
+# goes in ahead of one pin.
 set roots [dict create]
 foreach clock {clk aclk} {
   set net [[$block findBTerm $clock] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] > 1} {
+    insert_clock_buffer "clock_${clock}_head" $clock_buffer $net $loads
+    puts "cts: $clock drove [llength $loads] tree pins, now behind clock_${clock}_head"
+  }
   if {[llength [$net getITerms]] != 1} {
     error "cts: $clock drives [llength [$net getITerms]] pins, not one root buffer"
   }
@@ -174,16 +165,7 @@ global_connect
 
 # Measure the mean latency of a group of clock pins at the slow corner, in ps
 proc mean_latency {pins} {
-  sta::worst_slack_cmd max
-  set total 0.0
-  foreach pin $pins {
-    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict size $found]} {
-      error "cts: no clock reaches [sta::get_full_name $pin]"
-    }
-    set total [expr {$total + [lindex [dict values [lindex [dict values $found] 0]] 0]}]
-  }
-  return [expr {[sta::time_sta_ui $total] / [llength $pins]}]
+  return [mean_pin_latency $pins]
 }
 proc pins_of {iterms} {
   return [get_pins [lmap iterm $iterms {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
@@ -236,18 +218,36 @@ proc add_delay {group root index} {
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $root connect $net
+  return $buffer
+}
+proc remove_delay {buffer root} {
+  set source [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  $root disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $root connect $source
 }
 proc meet_targets {roots targets} {
   foreach group {clk aclk partition macro} {
     set root [dict get $roots $group]
     set added 0
+    set now [mean_latency [group_pins $group]]
     while {1} {
-      set now [mean_latency [group_pins $group]]
       set short [expr {[dict get $targets $group] - $now}]
       if {$added >= 40 || $short < 10} break
-      add_delay $group $root [llength [get_cells -quiet delay_${group}_*]]
-      incr added
+      set buffer [add_delay $group $root [llength [get_cells -quiet delay_${group}_*]]]
       estimate_parasitics -placement
+      set later [mean_latency [group_pins $group]]
+
+      # Take a buffer out again that overshoots by more than it made up
+      if {$later - [dict get $targets $group] > $short} {
+        remove_delay $buffer $root
+        estimate_parasitics -placement
+        break
+      }
+      set now $later
+      incr added
     }
     puts [format "cts: %-9s branch %6.1f ps after %d more delay buffers, target %6.1f ps" \
       $group $now $added [dict get $targets $group]]

@@ -17,6 +17,57 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Measure the macro clock lead at each corner
+# The lead is the partition registers' mean arrival (its clock pin plus the
+# midpoint of its view's tree) less the macro clock pins' mean arrival.
+set block [ord::get_db_block]
+set macro_clock [get_pins -of_objects [get_cells -filter "ref_name == $macro_cell" *] \
+  -filter "name == rclk || name == wclk"]
+set partition_clock [get_pins -of_objects [get_cells -filter "ref_name == $partition_cell" *] \
+  -filter "name == $partition_clock_pin"]
+set tree [dict create]
+foreach corner $cts_corners {
+  lassign [partition_tree_latency $eval_views/hsr_eval_[string tolower $corner].lib] tree_min tree_max
+  dict set tree $corner [expr {($tree_min + $tree_max) / 2.0}]
+  if {[info exists ::env(PARTITION_TREE_PS)] && $::env(PARTITION_TREE_PS) ne ""} {
+    dict set tree $corner $::env(PARTITION_TREE_PS)
+  }
+}
+proc macro_lead {corner} {
+  return [expr {[mean_pin_latency $::partition_clock $corner] + [dict get $::tree $corner] \
+    - [mean_pin_latency $::macro_clock $corner]}]
+}
+
+# Delay every other branch until the lead at FF reaches its target
+# The partition's tree speeds up more from SS to FF than the macro branch,
+# which is mostly wire, so a lead set at SS shrinks at FF. A buffer goes in on
+# each clock port ahead of every load but the macro branch, so that the
+# registers of clk, aclk and the partitions keep their balance.
+set lead_buffers 0
+while {[set lead [macro_lead $hold_corner]] < $macro_clock_lead && $lead_buffers < 20} {
+  foreach clock {clk aclk} {
+    set net [[$block findBTerm $clock] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(delay_macro_|clock_macro_root)} [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    insert_clock_buffer "delay_lead_${clock}_$lead_buffers" $delay_buffer $net $loads
+  }
+  incr lead_buffers
+  global_connect
+  estimate_parasitics -placement
+}
+set figures [open $reports/8_repair_lead.txt w]
+foreach corner $cts_corners {
+  set value [macro_lead $corner]
+  puts $figures [format "macro_lead_%s_ps %7.1f" [string tolower $corner] $value]
+  puts [format "repair: macro clock lead %.1f ps at %s after %d lead buffers on each clock port" \
+    $value $corner $lead_buffers]
+}
+close $figures
+
 # Repair slew, capacitance and fanout
 puts "repair: repair_design"
 set held [hold_heavy_partition_nets 100]

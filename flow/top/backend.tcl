@@ -23,6 +23,71 @@ set hold_corner FF
 set setup_margin 0
 set hold_margin 10
 
+# Read the partition's earliest and latest register latency from its view
+# The view's tree arcs give them. Their midpoint is the latency that the top's
+# registers follow, since a view written with the partition's tree propagated
+# folds that latency into its data arcs.
+proc partition_tree_latency {lib} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} {
+    error "cts: no clk pin in $lib"
+  }
+  set body [string range $text $start [expr {$start + 1500}]]
+  set values {}
+  set pattern {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp [string map [list TYPE $type] $pattern] $body -> value]} {
+      error "cts: no $type arc on clk in $lib"
+    }
+    lappend values $value
+  }
+  return $values
+}
+
+# Mean clock arrival at a list of pins, in ps, at one corner or the only one
+proc mean_pin_latency {pins {corner ""}} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict size $found]} {
+      error "no clock reaches [sta::get_full_name $pin]"
+    }
+    set corners [lindex [dict values $found] 0]
+    if {$corner eq ""} {
+      set time [lindex [dict values $corners] 0]
+    } elseif {[dict exists $corners $corner]} {
+      set time [dict get $corners $corner]
+    } else {
+      error "no arrival at [sta::get_full_name $pin] for corner $corner"
+    }
+    set total [expr {$total + $time}]
+  }
+  return [expr {[sta::time_sta_ui $total] / [llength $pins]}]
+}
+
+# Put a new clock buffer between a net and some of its loads
+# The buffer stands at the first load until the next legalization.
+proc insert_clock_buffer {name master net loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
 # Read the timing views of several corners in one session
 proc read_top_corners {corners flavours} {
   suppress_message STA 1212
