@@ -180,10 +180,12 @@ endif
 # Sign-off of the partition, in its own folder
 EVAL_SIGNOFF_OUT ?= build/signoff/hsr_eval
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_RECORD=--record renews runs/signoff.csv with the run's figures
+SIGNOFF_RECORD ?=
 
 eval-signoff: $(EVAL_OUT)/6_final.gds eval-views
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/hsr_eval.toml -j $(SIGNOFF_JOBS) --out $(EVAL_SIGNOFF_OUT) 2>&1 | tee build/signoff/hsr_eval.log
+	$(SIGNOFF) run signoff/hsr_eval.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(EVAL_SIGNOFF_OUT) 2>&1 | tee build/signoff/hsr_eval.log
 
 # Floorplan and scan check, on the flow's own output and on a bad case
 eval-check: $(EVAL_OUT)/6_place.odb
@@ -238,7 +240,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory eval-signoff || status=1; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
-	$(MAKE) --no-print-directory -k checks checks-bad || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-bad eval-check top-check || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi; \
 	echo "signoff: both levels signed off or open, and every own check passed"
 

@@ -107,7 +107,7 @@ $(TOP_OUT)/9_grt.odb: $(TOP_OUT)/9_grt.hash
 	@$(RUN) top-grt $(TOP_LOGS)/9_grt.log env $(TOP_ENV) $(OPENROAD) flow/top/9_grt.tcl
 
 $(TOP_OUT)/10_route.hash: $(TOP_OUT)/9_grt.odb FORCE
-	@$(STAMP) $@ $< flow/top/10_route.tcl $(TOP_BACKEND)
+	@$(STAMP) $@ $< $(TOP_CORNER_VIEWS) $(TOP_SDC) flow/top/10_route.tcl $(TOP_BACKEND)
 
 $(TOP_OUT)/10_route.odb: $(TOP_OUT)/10_route.hash
 	@$(RUN) top-route $(TOP_LOGS)/10_route.log env $(TOP_ENV) $(OPENROAD) flow/top/10_route.tcl
@@ -155,7 +155,7 @@ SIGNOFF_JOBS ?= 4
 
 top-signoff: top-finish
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/hsr_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) 2>&1 | tee build/signoff/hsr_top.log
+	$(SIGNOFF) run signoff/hsr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF_OUT) 2>&1 | tee build/signoff/hsr_top.log
 
 # Floorplan check, on the flow's own output and on a bad case
 top-check: $(TOP_OUT)/5_place.odb

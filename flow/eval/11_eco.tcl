@@ -29,9 +29,9 @@ write_timing_reports 11_eco_before $reports
 # Count what is left to repair
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" \
+# The SDC sets no fanout limit, and OpenSTA's fanout count crashes without one
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
   $setup_slack $hold_slack $electrical]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   puts "eco: nothing to repair"
@@ -41,12 +41,84 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   exit
 }
 
+# Registers that a data port reaches, or that reach an output, through logic alone
+proc port_registers {pattern} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  set seen [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[regexp {^(clk|scan_en|scan_in)} [$bterm getName]]} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list $net]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen $forward,[$net getName]]} continue
+      dict set seen $forward,[$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$forward != [$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp $pattern $master]} {
+          dict set registers [string map {\\ {}} [$inst getName]] 1
+          continue
+        }
+        if {[string match ICG* $master]} continue
+        foreach other [$inst getITerms] {
+          if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+          if {[$other getNet] ne "NULL"} {
+            lappend queue [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+# Clock arrival of each port register at SS, in ps
+proc port_register_latencies {} {
+  set names [dict create]
+  foreach name [port_registers $::scan_flop_pattern] {
+    dict set names $name 1
+  }
+  set found [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set name [get_name [get_cells -of_objects $pin]]
+    if {![dict exists $names $name]} continue
+    dict set found $pin [expr {[sta::time_sta_ui [dict get $corners SS]]}]
+  }
+  return $found
+}
 # Record each instance's cell and place before the repair
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Delay the clock of port registers far ahead of the others
+# Port registers may spread 50 ps from their mean arrival. One of the queue's
+# input registers sat 52 ps ahead, on a leaf of its gated branch, so each
+# register more than 40 ps ahead gets a buffer of its own on its leaf.
+set latencies [port_register_latencies]
+set total 0.0
+dict for {pin latency} $latencies {
+  set total [expr {$total + $latency}]
+}
+set mean [expr {$total / [dict size $latencies]}]
+set delayed 0
+dict for {pin latency} $latencies {
+  if {$latency >= $mean - 40} continue
+  set leaf [get_nets -of_objects $pin]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $leaf -load_pins $pin \
+    -buffer_name eco_skew_$delayed -net_name eco_skew_net_$delayed -location $location
+  puts [format "eco: %s at %.1f ps, mean %.1f ps, behind eco_skew_%d" [get_full_name $pin] $latency $mean $delayed]
+  incr delayed
+}
+puts "eco: $delayed port registers of [dict size $latencies] delayed"
 
 # Repair with the extracted parasitics
 puts "eco: repair"
@@ -55,6 +127,13 @@ global_route -start_incremental
 repair_design -max_utilization $repair_utilization
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+
+# Repair hold again with the shift mode's input budgets
+# In shift the inputs may change right at the clock, where func allows 40 ps
+# and the macro read data 130 ps, so the read data into the compare registers
+# missed hold by up to 39 ps in shift alone.
+set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [all_inputs -no_clocks]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 
 # Legalize only the new and resized cells
@@ -105,8 +184,41 @@ dict for {name net} $touched {
 }
 puts "eco: rerouting [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $reports/11_eco_congestion.rpt
-detailed_route -output_drc $reports/11_eco_drc.rpt \
-  -droute_end_iter $route_end_iteration -verbose 1
+
+# Route, and route again where a pin has lost its access point
+# The router can stop with DRT-1231 on pins of cells that the repair did not
+# touch but that stand beside new ones. The wires of every net on those cells
+# are taken off and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $reports/11_eco_route_$attempt.log
+  set failed [catch {tee -file $route_log [list detailed_route -output_drc $reports/11_eco_drc.rpt \
+    -droute_end_iter $route_end_iteration -verbose 1]} message]
+  if {!$failed} break
+  set channel [open $route_log]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {![llength $pins] || $attempt >= 4} {
+    write_db $out/11_eco_failed.odb
+    error "eco: detailed routing failed on attempt $attempt: $message"
+  }
+  set cleared 0
+  foreach {match pin} $pins {
+    regexp {^(.*)/[^/]+$} $pin -> inst_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "eco: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, $cleared more nets to route"
+}
 
 set report $reports/11_eco_drc.rpt
 if {![file exists $report]} {

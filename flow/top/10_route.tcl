@@ -8,7 +8,6 @@ set reports $out/reports
 set_thread_count $thread_count
 
 read_db $out/9_grt.odb
-read_top_timing $setup_corner $repair_flavours
 set_top_layers
 
 # Route at a fixed thread count, so that the run repeats exactly
@@ -33,3 +32,13 @@ puts "route: $markers markers left by the router"
 
 write_db $out/10_route.odb
 puts "route: wrote $out/10_route.odb"
+
+# Extract after writing the database, since extraction drops the router's
+# patches
+read_top_corners $cts_corners $repair_flavours
+read_tree_constraints $reports/10_route_sdc.log
+puts "route: extracting parasitics"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out/10_route.spef
+puts "route: wrote $out/10_route.spef"

@@ -13,12 +13,10 @@ set_dont_use $dont_use_cells
 read_tree_constraints $reports/11_eco_sdc.log
 set_top_layers
 
-# Extract the routed wires and time them
-puts "eco: extraction"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/10_route.spef
-read_spef $out/10_route.spef
+# Time the routed wires, extracted where the database was written
+foreach corner $cts_corners {
+  read_spef -corner $corner $out/10_route.spef
+}
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
@@ -71,7 +69,7 @@ if {$setup < 0 || $hold < 0} {
   puts "eco: $touched nets changed"
   global_route -end_incremental -congestion_report_file $reports/11_eco_congestion.rpt
   puts "eco: detailed routing on $thread_count threads"
-  detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  route_with_access_retry $reports/11_eco
   filler_placement $fill_cells
   global_connect
   check_supply_pins

@@ -24,7 +24,9 @@ puts "finish: extraction"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out/6_final.spef
-read_spef $out/6_final.spef
+foreach corner $cts_corners {
+  read_spef -corner $corner $out/6_final.spef
+}
 
 # Report the functional mode with the extracted wires, setup at SS and hold at FF
 set ::clock_tree_built 1

@@ -161,6 +161,52 @@ set fill_cells {
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
 
+# Route, and route again where a pin has lost its access point
+# The router can stop with DRT-1231 on pins of cells that repair did not touch
+# but that stand beside new ones. The wires of every net on those cells are
+# taken off and the route runs again. Stops on any marker left.
+proc route_with_access_retry {prefix} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log ${prefix}_route_$attempt.log
+    set failed [catch {tee -file $route_log [list detailed_route -output_drc ${prefix}_drc.rpt \
+      -droute_end_iter $::route_end_iteration -verbose 1]} message]
+    if {!$failed} break
+    set channel [open $route_log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {![llength $pins] || $attempt >= 4} {
+      write_db $::out/11_eco_failed.odb
+      error "eco: detailed routing failed on attempt $attempt: $message"
+    }
+    set cleared 0
+    foreach {match pin} $pins {
+      regexp {^(.*)/[^/]+$} $pin -> inst_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for the pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    puts "eco: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, $cleared more nets to route"
+  }
+  set channel [open ${prefix}_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  if {$markers} {
+    write_db $::out/11_eco_failed.odb
+    error "eco: $markers routing violations left (see ${prefix}_drc.rpt)"
+  }
+  puts "eco: no routing violations left"
+}
+
 # Extraction and stream out
 set extraction_rules $platform_dir/rcx_patterns.rules
 set klayout_tech $platform_dir/KLayout/asap7.lyt
