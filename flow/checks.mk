@@ -13,11 +13,12 @@ CHECK_TOP_DB ?= $(firstword $(wildcard $(TOP_OUT)/6_final.odb) $(TOP_OUT)/5_plac
 CHECK_SCAN_DB ?= $(CHECK_EVAL_DB)
 
 .PHONY: checks checks-bad check-xprop check-xprop-bad check-gating check-gating-bad \
-  check-vt check-vt-bad check-scan check-scan-bad check-power check-power-bad \
-  check-flat check-flat-bad
+  check-vt check-vt-bad check-scan check-scan-bad check-scan-top check-scan-top-bad \
+  check-power check-power-bad check-flat check-flat-bad
 
-checks: check-xprop check-gating check-vt check-scan check-power check-flat
-checks-bad: check-xprop-bad check-gating-bad check-vt-bad check-scan-bad check-power-bad check-flat-bad
+checks: check-xprop check-gating check-vt check-scan check-scan-top check-power check-flat
+checks-bad: check-xprop-bad check-gating-bad check-vt-bad check-scan-bad check-scan-top-bad check-power-bad \
+  check-flat-bad
 
 # Run a check on a bad input and demand that it fails as a check
 # Exit code 1 is a failed check. Any other failure means that the check did
@@ -66,6 +67,17 @@ check-scan:
 check-scan-bad:
 	$(call expect_failure,check-scan-bad,$(PYTHON) scripts/check_scan_shift.py \
 	  $(CHECK_CASES)/scan_bad.v --work $(CHECKS_OUT)/scan_bad)
+
+# Scan chains of the top, traced and shifted through each partition's own chains
+check-scan-top:
+	$(PYTHON) scripts/check_scan_shift.py $(CHECK_TOP_DB) --partition $(EVAL_OUT)/6_final.v \
+	  --work $(CHECKS_OUT)/scan_top
+
+SCAN_TOP_BAD := $(CHECK_CASES)/scan_top_bad
+
+check-scan-top-bad:
+	$(call expect_failure,check-scan-top-bad,$(PYTHON) scripts/check_scan_shift.py \
+	  $(SCAN_TOP_BAD)/top.v --partition $(SCAN_TOP_BAD)/block.v --work $(CHECKS_OUT)/scan_top_bad)
 
 # Standard-cell power of the sustained, partial and idle runs at TT
 check-power:

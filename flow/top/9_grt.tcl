@@ -33,13 +33,9 @@ repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_grt_congestion_design.rpt
 
-puts "grt: repair_timing"
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/9_grt_congestion_timing.rpt
+# Leave timing repair to the ECO on extracted parasitics
+# The incremental route after repair_timing here stopped with GRT-0228 (an
+# edge usage of 65535) on a top built with the macro lead buffers.
 if {[llength $held]} {
   unset_dont_touch $held
 }
