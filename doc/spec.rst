@@ -721,7 +721,10 @@ Scan chains
 
 Every flop is a scan flop. A chain holds at most 350 flops, and the ``aclk``
 flops have chains of their own so that no chain mixes the two clocks.
-Chains are stitched by placement. A level needs at least its flop count
+Chains are stitched by placement. In the partition, each chain is stitched
+again after the clock tree with its flops grouped by leaf net, so that a
+shift crosses between leaves of the tree as seldom as possible and needs
+fewer hold buffers. A level needs at least its flop count
 divided by 350 chains. The package sets 20 chains a partition
 (``EVAL_SCAN_CHAINS``) and 8 at the top (``TOP_SCAN_CHAINS``), 168
 ``scan_in`` and ``scan_out`` ports in all, which hold up to 7,000 flops a

@@ -129,13 +129,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 
-# Repair hold again with the shift mode's input budgets
-# In shift the inputs may change right at the clock, where func allows 40 ps
-# and the macro read data 130 ps, so the read data into the compare registers
-# missed hold by up to 39 ps in shift alone.
-set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [all_inputs -no_clocks]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
-
 # Legalize only the new and resized cells
 # Every unchanged cell is locked, so that the routed neighbourhood stays.
 set changed {}

@@ -8,6 +8,7 @@ set reports $out/reports
 set_thread_count $thread_count
 
 read_db $out/9_grt.odb
+read_top_corners $cts_corners $repair_flavours
 set_top_layers
 
 # Route at a fixed thread count, so that the run repeats exactly
@@ -35,7 +36,6 @@ puts "route: wrote $out/10_route.odb"
 
 # Extract after writing the database, since extraction drops the router's
 # patches
-read_top_corners $cts_corners $repair_flavours
 read_tree_constraints $reports/10_route_sdc.log
 puts "route: extracting parasitics"
 define_process_corner -ext_model_index 0 X
