@@ -131,9 +131,15 @@ the run table there is the current record.
        read path gains.
      - the top's clock tree step, which clocks the macro pins early, and the
        top's hold report after it
-     - run 5 (record *First back-end pass of both levels*): the lead is
-       65 ps at SS but about 3 ps at FF, and hold at the depth macro inputs
-       misses by 4.1 ps at FF, so the finding is not yet closed
+     - run 5 (record *First back-end pass of both levels*): the lead was
+       65 ps at SS but about 3 ps at FF. The top's repair step now delays
+       the other branches until the lead at FF reaches 60 ps: run 7
+       (record *Second back-end pass of both levels*) gave 68.6 ps at FF and
+       139.2 ps at SS on the partition's placement views, and run 9 on the
+       routed partition's views 73.5 ps at FF and 136.2 ps at SS, with the
+       worst macro input hold at +5.7 ps at FF after repair on placement
+       parasitics. Routed and signed-off hold at the macros is not measured
+       yet, so the finding is not yet closed
    * - R10
      - With interleaved rows, a primitive confined to two partitions' rows
        is at most two rows tall, so records arrive often. Every partition

@@ -68,3 +68,44 @@ run that decided something is beside this table.
      - 0
      - not read
      - *First back-end pass of both levels*
+   * - 6
+     - ``hsr_eval``
+     - detailed route from synthesis, chains stitched by leaf; ECO tried
+     - -73.3
+     - -7.69
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 6,985
+     - *Second back-end pass of both levels*
+   * - 7
+     - ``hsr_top``
+     - detailed route on the partition's placement views, macro lead at FF
+     - -19.4
+     - not read
+     - -18.2 (FF)
+     - 0
+     - 0
+     - not read
+     - *Second back-end pass of both levels*
+   * - 8
+     - ``hsr_eval``
+     - full sign-off run, finished from run 6 without ECO
+     - -73.3
+     - -7.0
+     - -39.5 (shift, SS)
+     - 0
+     - 0
+     - 6,985
+     - *Second back-end pass of both levels*
+   * - 9
+     - ``hsr_top``
+     - global route on the routed partition's views (run 8), detailed route
+       not finished in the session
+     - -64.6
+     - -9.36
+     - -35.3 (FF, before ECO)
+     - 0
+     - not run
+     - not read
+     - *Second back-end pass of both levels*

@@ -100,3 +100,6 @@ proc check_supplies {args} {
   }
   puts "supply: VDD and VSS reach every block and cell"
 }
+
+# Threads, pinned so that runs repeat exactly
+set thread_count 8

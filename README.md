@@ -11,34 +11,44 @@ status behind AXI4-Lite at 500 MHz.
 
 <img src="runs/hsr_top_place.png" width="110" alt="hsr_top after placement: partitions west and east, the macro spine and the centre strip">
 
-The design is not signed off. The partition has its clock tree and a global
-route without overflow, and its detailed route is not finished. The top is
-routed without markers on the partition's placement views. GDS, the
-hand-off views and the full sign-off runs are the next work, and the open
-items known so far are listed in `signoff/pending`.
+The design is not signed off. The partition is routed without markers and
+has been through a full sign-off run, whose misses are listed in
+`signoff/pending`: setup at SS, hold in the shift mode at the macro read
+data, one port register 2.5 ps outside its clock window and slew at the
+output buffers. An ECO for them repairs timing in the flow's own analysis
+but its route does not yet finish clean. The top has been routed on the
+partition's placement views and taken to global route on the routed
+partition's views. Its detailed route, ECO, GDS and full sign-off run on
+the routed partition are the next work. The RTL is not frozen yet: the
+top's path from `tag_ready` to the tag data registers misses by 64.6 ps at
+global route before repair, and may call for a change in the drain. The
+outline so far is 216.3 x 605.6 um (131,009 um2) for the top and 73.9 x
+144.7 um for each partition.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained rate | at least 63.5 samples a cycle | 64.0 | bench `+test=sustained` on RTL |
-| Same-block bubbles | at most 1 | 0 | bench `+test=hazard` on RTL |
+| Sustained rate | at least 63.5 samples a cycle | 64.0 | bench `+test=sustained` on RTL; the routed partition passes sign-off gate-level simulation |
+| Same-block bubbles | at most 1 | 0 | bench `+test=hazard` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 at both levels | sign-off `mutants` on RTL |
 | Line and branch coverage | at least 90% | 100% at both levels | sign-off `coverage` on RTL |
 | Control outputs known after reset | none unknown | none unknown in 967 cycles | `make check-xprop` on RTL |
-| Partition setup slack at SS, 5% OCV, placed | no worse than -50 ps | -15.3 ps | run 2 |
-| Partition outline | about 2:1 at 62% | 73.9 x 144.7 um, 62.4% | run 2 |
-| Scan chains | at most 350 flops | partition: 20 chains of at most 340, shifted through | run 2, `make check-scan` |
-| SLVT share | at most 28% | partition 3.9%, top 0% | run 2 and 3, `make check-vt` |
+| Partition setup slack at SS, 5% OCV | 0 ps | -73.3 ps routed (flow's extraction and sign-off alike) | run 6 and 8 |
+| Partition hold | 0 ps | +3.9 ps func at FF; -39.5 ps shift at SS, macro read data | run 6 and 8 |
+| Partition port-register clock window | 50 ps from the mean | 52.5 ps, one of 837 registers | run 8 |
+| Partition outline | about 2:1 at 62% | 73.9 x 144.7 um, 62.4% placed, 69% after repair | run 6 |
+| Partition DRC, LVS, equivalence | clean | pass | run 8 |
+| Scan chains | at most 350 flops | partition 20 chains of 340; top 168 chains, longest 340, shifted through the hierarchy | run 6, `make check-scan`, `make check-scan-top` |
+| SLVT share | at most 28% | partition 6.6% routed | run 6, `make check-vt` |
 | Flops behind clock gates | at least 92% | partition 100%, top's own 93.2%, whole design 99.7% | run 2 and 3, `make check-gating` |
 | Idle power at TT | at most 15% of full load | 0.9% (estimate, placed netlists without clock tree) | run 2 and 3, `make check-power` |
 | Partial-load power at TT | at most 45% of full load | 19.1% (estimate, as above) | run 2 and 3, `make check-power` |
 | Top channels | at most 10 um | 9.99 um to the spine, 8.64 um between partitions | run 3 |
-| Top setup slack at SS | 0 ps | -62.3 ps routed, flow's own extraction, on the partition's placement views | run 5 |
-| Hold at FF | 0 ps | top -4.1 ps routed (run 5); partition +2.8 ps at global route (run 4) | run 4 and 5 |
-| Partition setup slack at SS after global route | 0 ps | -53.0 ps | run 4 |
-| Static IR drop | 3% (2% top, 1% partition) | not run | |
-| Sign-off at both levels | SIGNOFF PASS | not run in full | |
+| Macro clock lead at FF | about 60 ps | 73.5 ps at FF, 136.2 ps at SS, on the routed partition's views; macro input hold +5.7 ps at FF after repair | run 9 |
+| Top setup and hold | 0 ps | -64.6 ps and -35.3 ps at global route before any repair, on the routed partition's views; -19.4 ps and -18.2 ps routed on the placement views | run 9 and 7 |
+| Static IR drop | 2% top, 1% partition | partition 0.48% | run 8 |
+| Sign-off at both levels | SIGNOFF PASS | partition FAIL with its misses open; top not run in full | run 8 |
 
 The power figures come from the RTL testbench's activity mapped onto the
 placed netlists by register name, with 1.2 mW counted for each macro; they
@@ -71,8 +81,14 @@ synthesized top, the reset and scan-shift checks, and each of the
 project's own checks on a bad input, where it must fail. It takes about
 16 minutes.
 
-`make eval-place` and `make top-place` build each level through placement;
-build products go to `build/`, which is never committed.
+`make signoff` builds both levels from the RTL to GDS and views, runs the
+sign-off command at each level (`SIGNOFF_RECORD=--record` renews
+`runs/signoff.csv`) and then every own check: reset, gating, SLVT share,
+scan shift at both levels, power, flat timing across the hierarchy
+(`make check-flat`, setup at SS and hold at FF in both modes, with the
+port-register clock window) and the floorplan checks. `make eval-final
+EVAL_ECO=0` finishes the partition from its routed database without the
+ECO, as run 8 did. Build products go to `build/`, which is never committed.
 
 ## Tools
 
