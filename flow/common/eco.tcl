@@ -4,7 +4,7 @@
 proc eco_snapshot {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   set nets [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -20,7 +20,7 @@ proc eco_touched_nets {snapshot} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $cells $name] && [dict get $cells $name] eq \
-        [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -37,9 +37,12 @@ proc eco_touched_nets {snapshot} {
   return [dict values $touched]
 }
 
-# Put the fill back where it stood, except where changed cells now stand
+# Put the fill back where it stood, in its orientation, except where changed
+# cells now stand
 # Refilled across the block, decap cells with their M1 shapes land under kept
-# wires, and the partition's first ECO route started from 622 markers.
+# wires, and the partition's first ECO route started from 622 markers. Up to
+# run 20 the fill came back in R0 only, so that half of it stood mirrored in
+# its row.
 proc eco_restore_fill {snapshot fill_pattern} {
   lassign $snapshot cells
   set block [ord::get_db_block]
@@ -48,7 +51,7 @@ proc eco_restore_fill {snapshot fill_pattern} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells $name] && [dict get $cells $name] eq \
-        [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
     set box [$inst getBBox]
     for {set row [expr {[$box yMin] / $row_height}]} {$row * $row_height < [$box yMax]} {incr row} {
       dict lappend taken $row [list [$box xMin] [$box xMax]]
@@ -57,7 +60,7 @@ proc eco_restore_fill {snapshot fill_pattern} {
   set restored 0
   set dropped 0
   dict for {name entry} $cells {
-    lassign $entry master_name location
+    lassign $entry master_name location orient
     if {![regexp $fill_pattern $master_name] || [$block findInst $name] ne "NULL"} continue
     set master [[ord::get_db] findMaster $master_name]
     lassign $location x y
@@ -77,6 +80,7 @@ proc eco_restore_fill {snapshot fill_pattern} {
       continue
     }
     set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr restored
@@ -173,14 +177,15 @@ proc eco_route {prefix full_iterations failed_db} {
 }
 
 # Repair the routed database with the loaded parasitics and route the changes
-# Takes -design to repair slew and capacitance, -setup_margin, -hold_margin,
+# Takes -design to repair slew and capacitance (-slew_margin in percent),
+# -setup (0 leaves setup to a later stage), -setup_margin, -hold_margin,
 # -utilization, -fill (cells), -prefix (of the reports), -iterations (of a
 # full route) and -failed (database written when the route fails). Unchanged
 # cells are locked while the new and resized ones are legalized, so the
 # routed neighbourhood stays.
 proc eco_repair_and_route {args} {
-  array set option {-design 0 -setup_margin 0 -hold_margin 0 -utilization 100 -fill {} \
-    -prefix eco -iterations 64 -failed eco_failed.odb}
+  array set option {-design 0 -slew_margin 0 -setup 1 -setup_margin 0 -hold_margin 0 \
+    -utilization 100 -fill {} -prefix eco -iterations 64 -failed eco_failed.odb}
   array set option $args
   set block [ord::get_db_block]
   set snapshot [eco_snapshot]
@@ -189,10 +194,10 @@ proc eco_repair_and_route {args} {
   remove_fillers
   global_route -start_incremental
   if {$option(-design)} {
-    puts "eco: repair_design"
-    repair_design -max_utilization $option(-utilization)
+    puts "eco: repair_design, slew margin $option(-slew_margin)%"
+    repair_design -max_utilization $option(-utilization) -slew_margin $option(-slew_margin)
   }
-  if {[sta::worst_slack_cmd max] < 0} {
+  if {$option(-setup) && [sta::worst_slack_cmd max] < 0} {
     # Leave buffer removal out, since its slew estimate crashed on the top's
     # trees (signal 11 in Resizer::stitchTrees)
     puts "eco: repair_timing setup"
@@ -233,9 +238,25 @@ proc eco_repair_and_route {args} {
   }
 
   # Fill before routing, the old fill first and plain filler in the gaps
-  # Decap placed after routing can break spacing to the wires.
+  # Decap placed after routing can break spacing to the wires. The placer
+  # keeps the rows as it last read them, so it reads them again, every cell
+  # locked, before it fills: filled from the rows of the legalization above,
+  # 108,434 fillers landed on the restored fill in run 20's first attempt,
+  # and 108,188 in run 18's ECO.
   eco_restore_fill $snapshot {^(DECAP|FILLER)}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
   filler_placement [lsearch -all -inline $option(-fill) FILLER*]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
   global_connect
 
   # Route the nets on changed cells again
