@@ -241,3 +241,16 @@ table.
      - not read
      - 11def42
      - *Fifth back-end pass: bounded ECO, clock lead budgets and the top's hold*
+   * - 20
+     - ``hsr_eval``
+     - routed ECO round on run 18's route (slew and hold only, 65 new
+       cells, 129 nets): stopped, the route held 271 markers and stopped
+       twice on kept scan pins without access
+     - -20.1 (before the round)
+     - -0.251 (before the round)
+     - +5.0 (FF, repair estimate before the route)
+     - 0
+     - 271 (router, iteration 1)
+     - not read
+     - 3770c1f
+     - *Sixth back-end pass: a small routed ECO, and the top on the final views*

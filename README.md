@@ -15,12 +15,15 @@ The design is not signed off. The partition was rebuilt from an empty build
 folder on commit 11def42 (run 18), routed without markers, closed by a
 threshold-voltage swap on the routed database, and taken through a full
 sign-off run: setup now meets at SS, hold misses by 0.4 ps at 4 endpoints,
-and 7 scan pins exceed the slew limit, so its verdict is FAIL. The top was
-placed and routed on run 18's partition views from before the swap (run
-19): global route held +28.4 ps of setup and +15.0 ps of hold after
-repair, and its detailed route had not finished when this was written. The
-top's routed and signed-off figures are still those of run 12, whose
-misses stand in `signoff/pending` with the partition's.
+and 7 scan pins exceed the slew limit, so its verdict is FAIL. A fourth
+routed ECO of the partition, cut down to slew and hold (run 20, 65 new
+cells), did not converge either; it showed that the ECO stage had laid a
+second set of fill over the restored one, which is now fixed (record
+*Sixth back-end pass*). The top was built again on run 18's final partition
+views (run 21): global route held +28.0 ps of setup and +14.8 ps of hold
+after repair, and its detailed route had not finished when this was
+written. The top's routed and signed-off figures are still those of run
+12, whose misses stand in `signoff/pending` with the partition's.
 
 The RTL is frozen at commit f724a44, the RTL of runs 11 and 12. The die outline that the plan's utilization gives is
 220.860 x 623.430 um (137,691 um2) for the top and 76.194 x 149.580 um for
