@@ -115,3 +115,83 @@ patches. With the fill fixed, the first attempt's M1 count fell from 99 to
 at the end of an attempt. That is the next step, from a session that
 repeats the round's placement and runs the router's checker before any
 route. The partition stays as run 18 finished it (swap, no ECO).
+
+Run 21: the top on run 18's final partition views
+-------------------------------------------------
+
+Commit af34d1f's top flow (unchanged since run 19), on the partition views
+that run 18's finishing stage wrote after the swap and the net renaming,
+from the top's synthesis on, finished without the top's ECO
+(``TOP_ECO=0``). Its stages up to global route gave run 19's figures
+within 0.4 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, SS
+     - Hold
+     - Run 19
+   * - repair after the tree
+     - +24.2 ps
+     - +17.0 ps
+     - +24.2, +17.0
+   * - global route, after repair
+     - +28.0 ps
+     - +14.8 ps
+     - +28.4, +15.0
+
+The macro clock lead stayed at 114.5 ps at SS and 66.9 ps at FF, and the
+clock arrivals after global route at 475.8 ps (macros), 313.8 ps
+(partitions) and 624.7 ps (drain entries) at SS.
+
+The detailed route ran on 8 threads beside the partition's ECO for its
+first two hours. Its markers after each iteration::
+
+    12323 3593 2861 302 135 85 77 58 54 54 52 52 5 5 2 (x 26) 1 (x 5)
+
+The first 12 iterations took 2 hours 40 minutes; the last two markers, on
+M6 (one spacing, one short), held through 26 iterations of 25 seconds to
+2.5 minutes each.
+
+When this pass ended, the route stood in iteration 48 with one marker. The
+route stage writes its database only after the router returns, so nothing
+of run 21 can be read: no routed timing, slew, DRC at the seven-row via
+stacks or drop with the 40 um bumps, no flat timing, power or hand-off on
+it. The top's route now ends after 20 iterations, with the router's report
+every 5 (``flow/top/10_route.tcl``), so that a route that holds its last
+markers leaves a database for the ECO stage.
+
+Own checks on run 18's partition
+--------------------------------
+
+With run 21's placed top (``build/hsr_top/5_place.odb``) for the top's own
+cells::
+
+    check-vt: hsr_eval: 59859 standard cells: 54559 LVT, 5300 SLVT, 0 RVT
+    check-vt: hsr_eval: SLVT share 8.9% (limit at most 28%)
+    check-vt: design: 8 partitions and the top, 491815 standard cells, 42400 SLVT, share 8.6%
+    check-gating: hsr_eval: gated share 100.0% (limit at least 92%)
+    check-gating: hsr_top: gated share 92.5% (limit at least 92%)
+    check-gating: design: 8 partitions and the top, 59455 flops, 59291 gated, share 99.7%
+    check-scan: longest chain 326 flops (limit 350), 7157 flops chained
+    check-scan: shift simulation: 22 of 22 chains repeat their pattern after exactly their length
+
+All three passed. The top's figures are from placement, before the tree
+and repair buffers, which are LVT and ungated.
+
+What is open after this pass
+----------------------------
+
+- Partition: hold -0.4 ps at 4 endpoints and slew on 7 scan pins (run 18).
+  The routed ECO's next step is to find where its 80 M1 markers and the
+  two pins without access come from, by the router's checker on the
+  round's placement before routing (a whole-die check ran out of memory
+  beside the top's route: 31 GB); hold alone could also close by swapping
+  LVT hold buffers on the failing paths to RVT, which the flow does not
+  read yet (Liberty, LEF and stream of the RVT cells at both levels and in
+  the own checks).
+- Top: a routed database. Run 21's route took 2 hours 40 minutes to its
+  twelfth iteration beside the partition's ECO and then held its last one
+  or two markers on M6; alone on the cores and capped at 20 iterations it
+  should leave a database for the ECO stage.

@@ -254,3 +254,15 @@ table.
      - not read
      - 3770c1f
      - *Sixth back-end pass: a small routed ECO, and the top on the final views*
+   * - 21
+     - ``hsr_top``
+     - on run 18's final views: global route, then detailed route at 1
+       marker after iteration 47 when this pass ended (not written)
+     - +28.0 (global route)
+     - 0
+     - +14.8 (SS, global route)
+     - 0
+     - 1 (router, iteration 47)
+     - not read
+     - af34d1f
+     - *Sixth back-end pass: a small routed ECO, and the top on the final views*

@@ -12,9 +12,15 @@ read_top_corners $cts_corners $repair_flavours
 set_top_layers
 
 # Route at a fixed thread count, so that the run repeats exactly
-puts "route: detailed routing on $thread_count threads"
-detailed_route -output_drc $reports/10_route_drc.rpt \
-  -droute_end_iter $route_end_iteration -verbose 1
+# Run 21 reached 2 markers after 15 iterations and held 1 or 2 through the
+# next 32, each up to 10 minutes long, and was still routing when its session
+# ended, so nothing of it was written. The route now ends after 20
+# iterations, writes the database with what is left for the ECO stage, and
+# reports its markers every 5 iterations.
+set top_route_iterations [expr {min($route_end_iteration, 20)}]
+puts "route: detailed routing on $thread_count threads, $top_route_iterations iterations at most"
+detailed_route -output_drc $reports/10_route_drc.rpt -drc_report_iter_step 5 \
+  -droute_end_iter $top_route_iterations -verbose 1
 
 # Check antennas and connect the supplies
 puts "route: antenna check"

@@ -48,9 +48,9 @@ stacks*). The partition RTL is unchanged.
 | Partition port-register clock window, clock slew | 50 ps from the mean, 60 ps at TT | both met | run 18 |
 | Partition outline | about 2:1 at 62% | 76.2 x 149.6 um, 62.3% at the floorplan, 69% after repair | run 11 |
 | Partition DRC, LVS, equivalence, IR drop | clean, IR at most 1% | pass; IR 0.26% on VDD, 0.28% on VSS | run 18 |
-| Scan chains | at most 350 flops | partition 22 chains, longest 326; top 184 chains shifted through the hierarchy | run 11 and 12, `make check-scan`, `make check-scan-top` |
-| SLVT share | at most 28% | partition 3.9%, top 2.8%, whole design 3.8% (runs 11 and 12); partition 8.9% of cells in run 18 by the flow's count, `make check-vt` not run on it | run 11 and 12, `make check-vt`; run 18 |
-| Flops behind clock gates | at least 92% | partition 100%, top's own 93.2%, whole design 99.8% | run 11 and 12, `make check-gating` |
+| Scan chains | at most 350 flops | partition 22 chains, longest 326, all 22 shift (run 18); top 184 chains shifted through the hierarchy (run 12) | `make check-scan` on run 18, `make check-scan-top` on run 12 |
+| SLVT share | at most 28% | partition 8.9% (run 18, routed); top's own 0.0% and whole design 8.6%, with the top at placement (run 21) | `make check-vt` |
+| Flops behind clock gates | at least 92% | partition 100% (run 18); top's own 92.5% and whole design 99.7%, with the top at placement (run 21) | `make check-gating` |
 | Idle power at TT | at most 15% of full load | 3.4% (estimate, gate-level simulation of the final netlists) | partition run 13, top run 12, `make check-power` |
 | Partial-load power at TT | at most 45% of full load | 25.1% (estimate, as above) | partition run 13, top run 12, `make check-power` |
 | Top channels | at most 10 um | 9.99 um to the spine, 8.10 um between partitions | run 12 |
