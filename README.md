@@ -18,8 +18,8 @@ sign-off run: setup now meets at SS, hold misses by 0.4 ps at 4 endpoints,
 and 7 scan pins exceed the slew limit, so its verdict is FAIL. A fourth
 routed ECO of the partition, cut down to slew and hold (run 20, 65 new
 cells), did not converge either; it showed that the ECO stage had laid a
-second set of fill over the restored one, which is now fixed (record
-*Sixth back-end pass*). The top was built again on run 18's final partition
+second set of fill over the restored one, which is now fixed (record *Sixth back-end
+pass: a small routed ECO, and the top on the final views*). The top was built again on run 18's final partition
 views (run 21): global route held +28.0 ps of setup and +14.8 ps of hold
 after repair, and its detailed route had not finished when this was
 written. The top's routed and signed-off figures are still those of run
