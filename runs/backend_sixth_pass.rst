@@ -185,9 +185,13 @@ What is open after this pass
 
 - Partition: hold -0.4 ps at 4 endpoints and slew on 7 scan pins (run 18).
   The routed ECO's next step is to find where its 80 M1 markers and the
-  two pins without access come from, by the router's checker on the
-  round's placement before routing (a whole-die check ran out of memory
-  beside the top's route: 31 GB); hold alone could also close by swapping
+  two pins without access come from. The router's checker on the round's
+  placement before routing, in a box 2 um wider and 0.6 um taller than
+  each of 8 new hold buffers, found no marker (a whole-die check ran out of
+  memory beside the top's route: 31 GB), so the markers come with the
+  route, not with the placement. The two flops whose pins lost their
+  access stand in one row (y = 50.22 um, x = 35.69 and 56.43 um, R0), and
+  no new cell stands within 4 um of either. Hold alone could also close by swapping
   LVT hold buffers on the failing paths to RVT, which the flow does not
   read yet (Liberty, LEF and stream of the RVT cells at both levels and in
   the own checks).
