@@ -148,9 +148,11 @@ $(EVAL_OUT)/6_final.odb: $(EVAL_OUT)/12_finish.hash
 # platform's flow does, or the stream loses its vias with a warning only.
 EVAL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 EVAL_CELL_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
-  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
 
 $(EVAL_OUT)/6_final.gds: $(EVAL_OUT)/6_final.odb
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \

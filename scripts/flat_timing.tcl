@@ -39,13 +39,16 @@ proc capture {path command} {
 
 # Read the kit's cells at the corner and the macro's own view
 sta::suppress_msg 1212
-set libraries [liberty_files $corner $repair_flavours]
+# The partition's swap stage leaves RVT cells on hold paths besides the two
+# flavours of repair
+set view_flavours [concat $repair_flavours R]
+set libraries [liberty_files $corner $view_flavours]
 foreach path $libraries {
   if {![file readable $path]} {
     error "missing Liberty $path"
   }
 }
-say "reading [llength $libraries] kit libraries at $corner ([join $repair_flavours {, }])"
+say "reading [llength $libraries] kit libraries at $corner ([join $view_flavours {, }])"
 foreach path $libraries {
   read_liberty $path
 }

@@ -12,8 +12,10 @@ file mkdir $views
 set_thread_count $thread_count
 
 # Load one corner only, so that no arc takes another corner's delay
+# The threshold-voltage swap puts RVT cells on hold paths, so the RVT
+# flavour is read besides the two that repair uses.
 read_db $out/6_final.odb
-read_timing_views $corner $repair_flavours
+read_timing_views $corner [concat $repair_flavours R]
 
 # Extract the routed wires
 puts "views: extracting parasitics at $corner"

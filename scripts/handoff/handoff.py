@@ -31,7 +31,7 @@ MACROS = 40
 MACRO = "fakeregfile_64x64"
 LIBERTY_GROUPS = (("AO", "211120", ".gz"), ("INVBUF", "220122", ".gz"), ("OA", "211120", ".gz"),
                   ("SIMPLE", "211120", ".gz"), ("SEQ", "220123", ""))
-FLAVOURS = ("LVT", "SLVT")
+FLAVOURS = ("LVT", "SLVT", "RVT")
 EXTRACTION = "the kit's only extraction corner"
 
 
@@ -56,7 +56,7 @@ def kit():
 def kit_lefs():
     folder = kit() / "lef"
     return [folder / "asap7_tech_1x_201209.lef", folder / "asap7sc7p5t_28_L_1x_220121a.lef",
-            folder / "asap7sc7p5t_28_SL_1x_220121a.lef"]
+            folder / "asap7sc7p5t_28_SL_1x_220121a.lef", folder / "asap7sc7p5t_28_R_1x_220121a.lef"]
 
 
 def kit_libs(corner):

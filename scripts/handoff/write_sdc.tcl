@@ -12,7 +12,7 @@ if {$level eq "hsr_eval"} {
   source $flow/eval/backend.tcl
   set sdc [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
   read_db $::env(HANDOFF_DB)
-  read_timing_views $corner $repair_flavours
+  read_timing_views $corner [concat $repair_flavours R]
 } else {
   source $flow/top/settings.tcl
   source $flow/top/backend.tcl

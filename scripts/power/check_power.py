@@ -33,7 +33,7 @@ GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 SCOPE = "power_harness/bench/dut"
 LIBERTY_GROUPS = (("AO", "211120", ".gz"), ("INVBUF", "220122", ".gz"), ("OA", "211120", ".gz"),
                   ("SIMPLE", "211120", ".gz"), ("SEQ", "220123", ""))
-FLAVOURS = {"L": "LVT", "SL": "SLVT"}
+FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 
 # Clock gate model; the enable latch is transparent while CLK is low
 ICG_MODEL = """module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
@@ -244,8 +244,6 @@ def measure(args):
         raise CannotRun(f"the top holds {partitions} partitions, not {PARTITIONS}")
     flavours = sorted({m.group(1) for m in (re.match(r"^\w+_ASAP7_75t_(L|SL|R)$", c) for n in
                        (eval_netlist, top_netlist) for c in n.count_cells()) if m})
-    if "R" in flavours:
-        raise CannotRun("the netlists hold RVT cells, which have no TT view here")
 
     # Build the testbench with the activity harness
     package = ROOT / "rtl/hsr_pkg.sv"
