@@ -23,38 +23,6 @@ set route_options [expr {$resistance_aware ? "-resistance_aware" : ""}]
 global_route -congestion_iterations $congestion_iterations {*}$route_options \
   -congestion_report_file $reports/9_grt_congestion.rpt -verbose
 
-# Repair slew and capacitance on global-route parasitics, then route the
-# changes
-# The placement's estimate missed long scan hops between clock leaves: run 18
-# read 6 pins over the limit here (worst setup_edge_row[104]_reg/SI at
-# 368.7 ps) and 7 after the detailed route (400.0 ps there, 8.5% more), which
-# no stage after the route could buffer without routing again. The margin
-# covers that growth. Timing is left to the stages after the route (below).
-set grt_slew_margin 15
-estimate_parasitics -global_routing
-puts "grt: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations before repair_design"
-global_route -start_incremental
-repair_design -slew_margin $grt_slew_margin -max_utilization $repair_utilization
-
-# Hold the clock tree in place while the repair cells are legalized
-set clock_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      lappend clock_cells $inst
-      break
-    }
-  }
-}
-foreach inst $clock_cells { $inst setPlacementStatus FIRM }
-detailed_placement
-foreach inst $clock_cells { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/9_grt_congestion_design.rpt
-estimate_parasitics -global_routing
-puts "grt: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair_design"
-
 # Fill the rows before detailed routing, so that the router sees the fill
 # Filled before global routing, the decap cells' obstructions overflowed the
 # router's edge capacity (GRT-0228).
