@@ -112,6 +112,50 @@ proc eco_markers {report} {
   return $markers
 }
 
+# The nets that a router report names in its markers
+# An error when the report names no net that the block holds, since the
+# markers could then not be cleared.
+proc eco_marker_nets {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    foreach source [split [string trim $sources]] {
+      regsub {^net:} $source {} name
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {![dict size $nets] && [eco_markers $report] > 0} {
+    error "eco: no net found in the markers of $report"
+  }
+  return [dict values $nets]
+}
+
+# Route away the markers that a full route left, in bounded time
+# The nets in each marker lose their wires and are routed again around the
+# rest, for five iterations, three rounds at most. A marker that stays is
+# left in the report for sign-off's DRC to judge.
+proc eco_clear_markers {report prefix} {
+  for {set round 1} {$round <= 3 && [eco_markers $report] > 0} {incr round} {
+    set nets [eco_marker_nets $report]
+    puts "eco: marker round $round, [eco_markers $report] markers, [eco_clear_wires $nets] of [llength $nets] nets cleared"
+    set report ${prefix}_markers_$round.rpt
+    tee -quiet -file ${prefix}_markers_$round.log [list detailed_route -output_drc $report \
+      -droute_end_iter 5 -verbose 1]
+  }
+  set left [eco_markers $report]
+  puts "eco: $left router markers left after the marker rounds"
+  return $left
+}
+
 # Route the changed nets in bounded time
 # Around the kept wires the router either converges within a few iterations
 # or stalls at hundreds of markers, so it gets ten. It can also stop on a pin
@@ -178,13 +222,13 @@ proc eco_route {prefix full_iterations failed_db} {
 
 # Repair the routed database with the loaded parasitics and route the changes
 # Takes -design to repair slew and capacitance (-slew_margin in percent),
-# -setup (0 leaves setup to a later stage), -setup_margin, -hold_margin,
+# -setup and -hold (0 leaves either to a later stage), -setup_margin, -hold_margin,
 # -utilization, -fill (cells), -prefix (of the reports), -iterations (of a
 # full route) and -failed (database written when the route fails). Unchanged
 # cells are locked while the new and resized ones are legalized, so the
 # routed neighbourhood stays.
 proc eco_repair_and_route {args} {
-  array set option {-design 0 -slew_margin 0 -setup 1 -setup_margin 0 -hold_margin 0 \
+  array set option {-design 0 -slew_margin 0 -setup 1 -hold 1 -setup_margin 0 -hold_margin 0 \
     -utilization 100 -fill {} -prefix eco -iterations 64 -failed eco_failed.odb}
   array set option $args
   set block [ord::get_db_block]
@@ -204,8 +248,10 @@ proc eco_repair_and_route {args} {
     repair_timing -setup -setup_margin $option(-setup_margin) -repair_tns 100 -skip_buffer_removal \
       -max_utilization $option(-utilization)
   }
-  puts "eco: repair_timing hold"
-  repair_timing -hold -hold_margin $option(-hold_margin) -max_utilization $option(-utilization)
+  if {$option(-hold)} {
+    puts "eco: repair_timing hold"
+    repair_timing -hold -hold_margin $option(-hold_margin) -max_utilization $option(-utilization)
+  }
 
   # Legalize only the new and resized cells
   lassign $snapshot cells

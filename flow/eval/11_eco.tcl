@@ -1,21 +1,24 @@
 # Repair of the routed hsr_eval
 #
-# A small round ahead of the threshold-voltage swap: slew and hold only.
-# Setup is left to the swap, which needs no routing; a round that repaired
-# setup and held 12 ps of hold changed 373 nets of this dense partition, and
-# its route did not converge (runs 11, 17 and 18). Hold is held to the 4 to
-# 6 ps that flat timing takes from a block ('signoff help closing'), and slew
-# to 10% under the limit. On run 18's route this round added 51 hold and 14
-# slew buffers (129 nets), and its route did not converge either (run 20:
-# 271 markers after the second iteration, then a pin without access).
+# A small round ahead of the threshold-voltage swap: slew only.
+# Setup and hold are left to the swap, which needs no routing and since run
+# 22 slows hold paths with RVT cells. A round that repaired setup and held
+# 12 ps of hold changed 373 nets of this dense partition, and its route did
+# not converge (runs 11, 17 and 18). On run 18's route a round of slew with a
+# 10% margin and hold with 5 ps added 51 hold and 14 slew buffers (129 nets),
+# and its route did not converge either (run 20: 271 markers after the second
+# iteration, then a pin without access). A round of slew alone with a 5%
+# margin (run 24: 4 buffers, 8 nets) stopped on the same kept pin without
+# access as run 20, and after that pin's nets were cleared the router's first
+# iteration stood at 295 markers, so the markers do not come from the
+# changed cells. The round is off by default (EVAL_ECO=0).
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] common procs.tcl]
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source [file join [file dirname [file normalize [info script]]] backend.tcl]
 source [file join [file dirname [file dirname [file normalize [info script]]]] common eco.tcl]
 set out $::env(EVAL_OUT)
-set eco_hold_margin 5
-set eco_slew_margin 10
+set eco_slew_margin 5
 set reports $out/reports
 set_thread_count $thread_count
 
@@ -37,14 +40,6 @@ foreach corner $cts_corners {
   read_spef -corner $corner $out/10_route.spef
 }
 
-# Hold the scan inputs 15 ps earlier than their functional budget
-# Their budget counts from the mean clock arrival at the registers, which
-# sign-off's shift mode puts later than the functional one: run 18's
-# scan_in[7] held +9.6 ps at SS against the functional reference and -0.4 ps
-# against the shift one. OpenSTA can't measure the shift reference here, since
-# a clock gate whose test enable is held at 1 passes no rising edge in it
-# ('signoff help closing') and every register of the partition sits behind one.
-set_input_delay {*}[at_mean_arrival clk] -min 25 -add_delay [get_ports scan_in*]
 write_timing_reports 11_eco_before $reports
 
 # Count what is left to repair
@@ -54,7 +49,7 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
   $setup_slack $hold_slack $electrical]
-if {$hold_slack >= $eco_hold_margin && $electrical == 0} {
+if {$electrical == 0} {
   puts "eco: nothing to repair"
   write_db $out/11_eco.odb
   file copy -force $out/10_route.spef $out/11_eco.spef
@@ -66,7 +61,7 @@ if {$hold_slack >= $eco_hold_margin && $electrical == 0} {
 delay_early_port_registers 40 eco
 
 # Repair with the extracted parasitics and route the changes
-eco_repair_and_route -design 1 -slew_margin $eco_slew_margin -setup 0 -hold_margin $eco_hold_margin \
+eco_repair_and_route -design 1 -slew_margin $eco_slew_margin -setup 0 -hold 0 \
   -utilization $repair_utilization -fill $fill_cells -prefix $reports/11_eco \
   -iterations $route_end_iteration -failed $out/11_eco_failed.odb
 set markers [eco_markers $reports/11_eco_drc.rpt]

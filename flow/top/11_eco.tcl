@@ -29,6 +29,18 @@ if {$setup < 0 || $hold < 0} {
   check_supply_pins
 } else {
   puts "eco: nothing to repair"
+
+  # Route away what the capped route left
+  # The route ends after 20 iterations (run 21 held one marker from the 41st
+  # to the 48th), and its last markers come here.
+  set route_markers [eco_markers $reports/10_route_drc.rpt]
+  if {$route_markers < 0} {
+    error "eco: the route wrote no marker report"
+  }
+  if {$route_markers > 0} {
+    eco_clear_markers $reports/10_route_drc.rpt $reports/11_eco
+    check_supply_pins
+  }
 }
 
 write_db $out/11_eco.odb
