@@ -141,7 +141,11 @@ about 60 ps ahead of the partition registers, so that the macro inputs meet
 their hold without delay cells. In run 12 the lead was 72.2 ps at FF and
 125.5 ps at SS after the repair that follows the clock tree, with a worst
 macro input hold of +10.1 ps at FF; run 16 measured 122.3 ps at SS and 69.1
-ps at FF. The partition's budgets for the macros' read data take the lead
+ps at FF, and run 21 (the global route that run 25 routed) 114.5 ps at SS
+and 66.9 ps at FF. The lead is measured against the partition registers:
+the top's own store registers are clocked earlier, and in the routed top
+(run 25) the tag macros' clock comes 62 ps after the register that drives
+their read enables, where hold misses by 26.4 ps at FF. The partition's budgets for the macros' read data take the lead
 as one window at every corner: the data arrives 70.5 to 172.8 ps after the
 partition's mean clock arrival. You see the lead only as part of the
 engine's timing.
@@ -298,13 +302,13 @@ top's drop to the partition strap plus the partition's own drop from it.
      - 2% (14 mV at TT)
      - the bumps to the partition straps and macro pins, with 1.2 mW for
        each macro
-     - 2.04% at ``VDD`` with 50 um bumps (run 12). 1.85% at ``VDD`` and
-       1.57% at ``VSS`` with the 40 um array on the run-12 layout. Not yet
-       measured with the seven-row via stacks.
+     - 1.82% at ``VDD`` and 1.49% at ``VSS`` with the 40 um array and the
+       seven-row via stacks (run 25). Run 12 read 2.04% at ``VDD`` with
+       50 um bumps.
    * - ``hsr_eval``
      - 1% (7 mV at TT)
      - the partition's M5 straps
-     - 0.28% (run 11)
+     - 0.26% at ``VDD``, 0.28% at ``VSS`` (run 22)
 
 A drop ahead of the bumps is outside this budget.
 
@@ -339,7 +343,10 @@ read-back fails. None of the views is committed.
        merges the kit's cell layouts and the partition's GDS. The kit has no
        layout for ``fakeregfile_64x64``, so its 40 cells are empty. Each kit
        cell under the top carries its shapes twice, once from the kit and
-       once from the partition's stream, and the two copies coincide.
+       once from the partition's stream, and the two copies coincide. The
+       partition's stream holds the kit's RVT and SLVT layouts besides the
+       LVT ones, since its last stage swaps cells between the flavours in
+       place.
    * - LEF abstract
      - Written by OpenROAD (``write_abstract_lef``) from the final database.
    * - Liberty timing model at SS, TT and FF
@@ -413,48 +420,40 @@ Each new run renews them there.
    * - Item
      - Figure
      - Run
-   * - partition setup, ``func``, SS
-     - -12.5 ps on ``u_depth.test_match[15]`` to ``dwr_data[127]``, 14
-       endpoints, -0.145 ns in all
-     - 13
    * - partition slew
-     - 12 pins over 320 ps at SS and 3 at TT, worst 440 ps at
-       ``u_setup.s2_record[48]_reg/SI``
-     - 13
-   * - partition clock slew at TT
-     - 80.2 ps against 60 ps at 2 clock pins
-     - 13
+     - 2 scan pins over 320 ps at SS, ``setup_edge_row[104]_reg/SI`` at
+       357.6 ps and ``u_depth.oldest_word[81]_reg/SI`` at 333.5 ps; every
+       other partition check passes
+     - 22
    * - same-block bubbles in the corner scene
      - 2 against at most 1, in ``+test=corner``
      - RTL
-   * - top setup, ``func``, SS
-     - -72.6 ps from ``tag_ready`` to the tag output registers, 245
-       endpoints. With the tag load in 16 groups, +15.1 ps at global route
-       (run 14), not yet routed
-     - 12
    * - top hold
-     - -13.7 ps at SS into ``u_eval_4/drd_data``, 66 endpoints, and -10.8 ps
-       at FF at ``u_eval_1/rst_n``. -49.7 ps at SS at global route (run 14),
-       not yet explained
-     - 12
+     - -26.4 ps at FF, 47 endpoints at the tag macros' read enables, where
+       the macro clock comes 62 ps after the launching register; -0.4 ps at
+       TT at one scan input
+     - 25
    * - top slew
-     - 57 pins over 320 ps at SS, worst 426 ps
-     - 12
-   * - top static IR drop at ``VDD``
-     - 2.04% against 2%, 1.85% with the 40 um bump array on the same layout
-     - 12
+     - 32 pins over 320 ps at FF and 16 at TT, worst 352.3 ps; none at SS
+     - 25
+   * - top clock slew at TT
+     - 77.6 ps against 60 ps at 2 clock pins of the feeder
+     - 25
+   * - top routing
+     - 2 M6 spacing markers at the supply straps, left by the capped route
+     - 25
    * - top DRC
-     - 2,151 M6.W.2 and 366 V7.M7.EN.1 markers at the via stacks of the
-       spine. The stacks are now held to seven cut rows, not yet streamed
-       and checked
-     - 12
+     - not finished when this was written; run 12 had 2,517 markers on M6
+       and V7 at the via stacks, now held to seven cut rows
+     - 25
+   * - top and partition views
+     - the top was placed and routed with run 18's partition LEF, which has
+       the pins and outline of run 22's but not its RVT implant
+       obstructions
+     - 25
    * - flat timing across the hierarchy
-     - setup -110.2 ps at SS, hold -14.7 ps at FF in ``func`` and -30.6 ps
-       in ``shift``, port registers 64.6 ps from the mean against 50 ps
-     - 11 and 12
-   * - partition sign-off
-     - FAIL, which leaves the top's level check open
-     - 11 in full, 13 timing only
+     - setup met; hold -26.4 ps at FF in ``func`` and -41.4 ps in ``shift``
+     - 22 and 25
 
 Until the README says that both levels sign off, treat every view as
 preliminary.

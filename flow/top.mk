@@ -120,8 +120,11 @@ $(TOP_OUT)/11_eco.odb: $(TOP_OUT)/11_eco.hash
 	@$(RUN) top-eco $(TOP_LOGS)/11_eco.log env $(TOP_ENV) $(OPENROAD) flow/top/11_eco.tcl
 
 # Final database, netlist, parasitics, abstract and constraints
-# TOP_ECO=0 finishes from the routed database without the repair round.
-TOP_ECO ?= 1
+# TOP_ECO=1 puts the repair round between the route and the finish. Its
+# route has not converged on the top (run 25: 596 markers after the first
+# iteration for 422 changed nets), so the top finishes from the routed
+# database by default.
+TOP_ECO ?= 0
 TOP_FINAL_SOURCE := $(if $(filter 0,$(TOP_ECO)),10_route,11_eco)
 
 $(TOP_OUT)/12_final.hash: $(TOP_OUT)/$(TOP_FINAL_SOURCE).odb FORCE

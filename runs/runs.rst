@@ -266,3 +266,64 @@ table.
      - not read
      - af34d1f
      - *Sixth back-end pass: a small routed ECO, and the top on the final views*
+   * - 22
+     - ``hsr_eval``
+     - threshold-voltage swap on run 18's route with SLVT slew drivers and
+       RVT hold cells, finished, full sign-off run: FAIL on 2 slew pins only
+     - +5.2 (sign-off)
+     - 0
+     - +6.0 (FF, sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 7874
+     - 985f6da
+     - *Seventh back-end pass: RVT hold cells and SLVT slew drivers in the swap*
+   * - 23
+     - ``hsr_eval``
+     - slew repair at global route on run 18's placement: 8 slew pins after
+       it against 6 before; stopped in the detailed route
+     - -28.3 (global route)
+     - -0.304 (global route)
+     - -12.8 (global route)
+     - 0
+     - not run
+     - not read
+     - 985f6da
+     - *Seventh back-end pass: RVT hold cells and SLVT slew drivers in the swap*
+   * - 24
+     - ``hsr_eval``
+     - routed ECO round for slew alone on run 18's route (4 buffers, 8
+       nets): stopped on a kept pin without access, then 295 markers
+     - -20.1 (before the round)
+     - -0.251 (before the round)
+     - -1.6 (FF, before the round)
+     - 0
+     - 295 (router, attempt 2)
+     - not read
+     - 1bbc8d7
+     - *Seventh back-end pass: RVT hold cells and SLVT slew drivers in the swap*
+   * - 25
+     - ``hsr_top``
+     - on run 18's views: detailed route (20 iterations, 2 markers); ECO
+       round stopped at 596 markers; finished without it on run 22's
+       partition views, full sign-off run (DRC not finished in this pass)
+     - +5.2 (flat, SS)
+     - 0
+     - -26.4 (FF)
+     - 0
+     - 2 (router)
+     - 104128 (global route)
+     - 1bbc8d7
+     - *Seventh back-end pass: RVT hold cells and SLVT slew drivers in the swap*
+   * - 26
+     - ``hsr_top``
+     - on run 22's final partition views, from synthesis to global route;
+       not routed in this pass
+     - +33.0 (global route)
+     - 0
+     - +14.9 (global route)
+     - 0
+     - not run
+     - 104128 (global route)
+     - 1bbc8d7
+     - *Seventh back-end pass: RVT hold cells and SLVT slew drivers in the swap*
