@@ -259,14 +259,14 @@ chain on ``aclk``. The package sets the counts (``EVAL_SCAN_CHAINS`` and
    * - top chains
      - 176 to 182
      - ``clk``
-     - 300 or 301
+     - 303
    * - top chain
      - 183
      - ``aclk``
      - 78
 
-The lengths are those of partition run 11 and top run 12, traced by
-``make check-scan-top``. A rerouted level can change them by a few flops,
+The lengths are those of partition run 22 and top run 25, traced by
+``make check-scan-top``, which shifted all 184 chains through the hierarchy. A rerouted level can change them by a few flops,
 because chains are stitched by placement.
 
 To shift, hold ``scan_en`` at 1, which opens every clock gate and selects
@@ -322,7 +322,7 @@ call it:
 
 .. code-block:: sh
 
-   make handoff EVAL_RUN_NUMBER=13 TOP_RUN_NUMBER=12
+   make handoff EVAL_RUN_NUMBER=22 TOP_RUN_NUMBER=25
 
 The views go to ``build/handoff/hsr_eval/`` and ``build/handoff/hsr_top/``
 (``HANDOFF_OUT`` moves them). ``manifest.rst`` and ``manifest.csv`` beside

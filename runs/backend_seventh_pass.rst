@@ -182,7 +182,11 @@ register ``u_store_1.trd_en_reg`` is clocked at 322.7 ps and the tag macro's
 that drives it, not ahead of it, and its 50 ps hold time needs 120 ps of
 path where the path has 94 ps. The hold repair at global route saw +14.8 ps
 (run 21); the 41 ps lost from there to the routed extraction was not traced
-further.
+further. One pointer for it: the global route stage's own arrival report
+(``9_grt_clock_arrivals.txt``) gives a mean macro clock arrival of 285.7 ps
+at FF, and the finished top's hold path clocks the tag macro at 385.0 ps
+at FF, about 100 ps later; whether the branch slowed with its routed wires
+or the two reports time it differently was not read.
 
 Sign-off (``signoff run`` with every check on a copy of the configuration
 that names the finished top's files, version 1.6d, with run 22's partition
@@ -240,6 +244,8 @@ Own checks on run 25 with run 22's partition:
   with run 21's placed top: PASS (SLVT 8.9% in the partition, 8.6% in the
   design; 100% of the partition's flops gated; 22 chains, longest 326,
   all shifting).
+* ``make check-scan-top``: PASS, 184 chains shift through the hierarchy,
+  the top's 7 ``clk`` chains of 303 flops and its ``aclk`` chain of 78.
 * ``make handoff EVAL_RUN_NUMBER=22 TOP_RUN_NUMBER=25``: PASS, every view
   read back, manifest with 19 files.
 

@@ -49,7 +49,7 @@ stacks*). The partition RTL is unchanged.
 | Partition port-register clock window, clock slew | 50 ps from the mean, 60 ps at TT | 32.3 ps at SS, 24.9 ps at TT, both met | run 22 |
 | Partition outline | about 2:1 at 62% | 76.2 x 149.6 um, 62.3% at the floorplan, 69% after repair | run 11 |
 | Partition DRC, LVS, equivalence, IR drop, slew | clean, IR at most 1%, slew at most 320 ps | pass; IR 0.26% on VDD, 0.28% on VSS; slew 2 scan pins at SS, worst 357.6 ps (run 18: 7, 400.0 ps) | run 22 |
-| Scan chains | at most 350 flops | partition 22 chains, longest 326, all 22 shift (run 22); top 184 chains shifted through the hierarchy (run 12) | `make check-scan` on run 22, `make check-scan-top` on run 12 |
+| Scan chains | at most 350 flops | partition 22 chains, longest 326, all 22 shift (run 22); top 184 chains shifted through the hierarchy, top chains 303 and 78 flops (run 25 with run 22) | `make check-scan` on run 22, `make check-scan-top` on run 25 |
 | SLVT share | at most 28% | partition 8.9% (run 22, routed, and 75 RVT cells); top's own 0.0% and whole design 8.6%, with the top at placement (run 21) | `make check-vt` |
 | Flops behind clock gates | at least 92% | partition 100% (run 22); top's own 92.5% and whole design 99.7%, with the top at placement (run 21) | `make check-gating` |
 | Idle power at TT | at most 15% of full load | 3.5% (estimate, gate-level simulation of the final netlists) | partition run 22, top run 25, `make check-power` |
