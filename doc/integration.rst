@@ -443,8 +443,10 @@ Each new run renews them there.
      - 2 M6 spacing markers at the supply straps, left by the capped route
      - 25
    * - top DRC
-     - not finished when this was written; run 12 had 2,517 markers on M6
-       and V7 at the via stacks, now held to seven cut rows
+     - 2 M6.S.1 markers at (118.75, 210.41) um, where the route left one of
+       its 2 markers, on 290 of the die's 1,449 windows; run 12's 2,517
+       markers on M6 and V7 at the via stacks are gone with the seven-row
+       stacks
      - 25
    * - top and partition views
      - the top was placed and routed with run 18's partition LEF, which has

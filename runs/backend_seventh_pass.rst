@@ -220,8 +220,9 @@ views and GDS):
      - 2 M6 spacing markers, those the route left
    * - DRC deck
      - 2,517 markers on M6 and V7
-     - not finished when this pass ended (105 of 290 windows checked after
-       42 minutes, no summary yet)
+     - 2 markers of M6.S.1 at (118.75, 210.41) um, at the route's marker
+       beside ``VDD``, on the 290 of 1,449 windows that the deck ran (6,734 s);
+       none of M6.W.2 or V7.M7.EN.1 with the seven-row via stacks
    * - macros
      - pass
      - the partition LEF differs from the one the top was built with by
@@ -229,6 +230,21 @@ views and GDS):
    * - LVS, equivalence, bench, coverage, gate-level simulation, power
      - pass
      - pass
+   * - levels
+     - open
+     - open: no run of the partition's own has judged the partition GDS in
+       ``build/hsr_eval``, which was streamed again from run 22's database
+       after run 22's sign-off run (that run judged its copy in its own
+       folder)
+   * - record
+     - pass
+     - FAIL: ``runs/signoff.csv`` still holds run 12's top figures; this run
+       was not made with ``--record``
+   * - verdict
+     - FAIL
+     - FAIL: macros, routing, slack, clocks, record; open: DRC, electrical,
+       levels, goals (same-block bubbles); IR failed only on its pending
+       row, which is removed
 
 Own checks on run 25 with run 22's partition:
 

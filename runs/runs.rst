@@ -306,12 +306,12 @@ table.
      - ``hsr_top``
      - on run 18's views: detailed route (20 iterations, 2 markers); ECO
        round stopped at 596 markers; finished without it on run 22's
-       partition views, full sign-off run (DRC not finished in this pass)
+       partition views, full sign-off run
      - +5.2 (flat, SS)
      - 0
      - -26.4 (FF)
      - 0
-     - 2 (router)
+     - 2 (router), 2 (deck, 290 of 1,449 windows)
      - 104128 (global route)
      - 1bbc8d7
      - *Seventh back-end pass: RVT hold cells and SLVT slew drivers in the swap*

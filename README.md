@@ -19,12 +19,13 @@ hops between clock leaves stay at 357.6 ps and 333.5 ps against 320 ps. The
 top was routed again (run 25, commit 5e2361e's flow, on run 18's partition
 views): its route, capped at 20 iterations, left 2 M6 spacing markers at the
 supply straps. Finished on run 22's partition views without an ECO round,
-it meets setup at SS (+5.2 ps, flat as well) and the 2% IR drop with the
+it meets setup at SS (+5.8 ps in sign-off, +5.2 ps flat) and the 2% IR drop with the
 40 um bumps, and misses hold by 26.4 ps at FF at the tag macros' read
 enables, whose clock comes 62 ps after the registers that drive them. The
 top's ECO round and the partition's routed rounds did not converge (record
 *Seventh back-end pass: RVT hold cells and SLVT slew drivers in the swap*).
-Every miss stands in `signoff/pending`.
+Every miss stands in `signoff/pending`. The two levels have not yet been
+built together from an empty build folder by one `make signoff`.
 
 The RTL is frozen at commit f724a44, the RTL of runs 11 and 12. The die outline that the plan's utilization gives is
 220.860 x 623.430 um (137,691 um2) for the top and 76.194 x 149.580 um for
@@ -57,7 +58,7 @@ stacks*). The partition RTL is unchanged.
 | Top channels | at most 10 um | 9.99 um to the spine, 8.10 um between partitions | run 12 |
 | Macro clock lead at FF | about 60 ps | 66.9 ps at FF, 114.5 ps at SS after repair (run 21, the global route that run 25 routed); at the tag macros' read enables the macro clock comes 62 ps after the launching register at FF (run 25) | run 21, run 25 |
 | Top setup and hold | 0 ps | setup met at SS; hold -26.4 ps at FF, 47 endpoints at the tag macros' read enables, and -0.4 ps at TT at one scan input, finished without ECO | run 25, full sign-off run |
-| Top IR drop, routing, DRC | at most 2%, clean | IR 1.82% on VDD and 1.49% on VSS with the 40 um bumps; 2 M6 spacing markers left by the route at the supply straps; deck DRC not finished when this was written | run 25 |
+| Top IR drop, routing, DRC | at most 2%, clean | IR 1.82% on VDD and 1.49% on VSS with the 40 um bumps; 2 M6 spacing markers left by the route at the supply straps; deck DRC 2 M6.S.1 markers at the same spot as a router marker (290 of 1,449 windows; the M6 and V7 markers of run 12 are gone) | run 25 |
 | Flat timing across the hierarchy | 0 ps | FAIL: setup met (+5.2 ps func at SS, shift met), hold -26.4 ps at FF in func and -41.4 ps in shift | `make check-flat` on run 25 with run 22's partition |
 | Sign-off at both levels | SIGNOFF PASS | FAIL at both levels, misses listed in `signoff/pending`: partition slew only; top hold, slew, clock slew, routing markers, partition LEF | partition run 22, top run 25 |
 
