@@ -824,16 +824,21 @@ expected values, and has the runs below.
 Both figures are measured from the ports, by reading ``BLOCK_COUNT`` over
 AXI4-Lite while the scene runs.
 
-Five mutants of the sign-off command's draw survive, because none of them
+Six mutants of the sign-off command's draw survive, because none of them
 can change the engine's ports. One removes the reset of the walker's tile-end
 marker, which the walker's own reset clears on the second reset edge, so it
 shows only under a reset shorter than the minimum. One holds the depth write
 clock gate open, and two keep the partition's root clock gate open while the
 partition is idle, which changes power and not function. One changes the
 reset value of a ``dwr_mask`` bit, which is never used, since ``dwr_en``
-stays low until the mask is loaded again. A copy of the bench that hashed
-every output on every edge gave the same trace with and without each of them
-in all twelve runs.
+stays low until the mask is loaded again. One holds bit 0 of a walker edge
+offset at 0, which it always is, because setup forms every lane offset from
+terms shifted left by at least one bit (6a + 2b, 14a + 6b, 2a + 10b and
+10a + 14b). A copy of the bench that hashed every output on every edge gave
+the same trace with and without each of them in all twelve runs. A copy that
+ran an unchanged and a changed design side by side found no engine output
+that differed, and at the partition's pins only write addresses, data and
+masks while their enable was low.
 
 * ``samples_per_cycle`` is 8 times the blocks counted between the reads at
   which ``BLOCK_COUNT`` passed a quarter and three quarters of the scene's
