@@ -23,6 +23,10 @@ puts "repair: [sta::endpoint_violation_count max] setup and [sta::endpoint_viola
 delay_early_port_registers $tree_skew_lead repair
 estimate_parasitics -placement
 
+# Size up the scan flops on slow nets ahead of buffering
+size_scan_drivers $scan_driver_slew
+estimate_parasitics -placement
+
 puts "repair: repair_design"
 set_max_fanout $repair_fanout [current_design]
 repair_design -max_utilization $repair_utilization -slew_margin $tree_slew_margin

@@ -23,6 +23,77 @@ set route_options [expr {$resistance_aware ? "-resistance_aware" : ""}]
 global_route -congestion_iterations $congestion_iterations {*}$route_options \
   -congestion_report_file $reports/9_grt_congestion.rpt -verbose
 
+# Give the driver of each net near the slew limit a stronger size
+# Placement parasitics read long nets far too fast: run 27's port buffer
+# input375 drove 117 um to a register at 338 ps routed, 340 ps at global
+# route, and under the repair's 240 ps target on placement parasitics. Each
+# driver with a pin over the threshold on global-route parasitics takes the
+# smallest size of its own kind and flavour that brings the net under it.
+# Returns the sized instances.
+proc size_slow_drivers {threshold} {
+  set sized {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $threshold} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {$name in $sized} continue
+    set master [get_property $cell ref_name]
+    if {![regexp {^([A-Z0-9]+?)x(\d+)(f?)_ASAP7_75t_(S?L|R)$} $master -> base drive fast flavour]} continue
+    set ladder {}
+    foreach candidate [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
+      set other [get_name $candidate]
+      if {[dict exists $ladder $other]} continue
+      if {![regexp "^${base}x(\\d+)(f?)_ASAP7_75t_$flavour\$" $other -> size]} continue
+      if {$size <= $drive || [get_property $candidate dont_use]} continue
+      dict set ladder $other $size
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set kept $master
+    foreach other [lsort -command [list apply {{ladder a b} {
+      expr {[dict get $ladder $a] - [dict get $ladder $b]}}} $ladder] [dict keys $ladder]] {
+      replace_cell $cell [lindex [get_lib_cells */$other] 0]
+      estimate_parasitics -global_routing
+      set worst 0.0
+      foreach load $loads {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+      set kept $other
+      if {$worst <= $threshold} break
+    }
+    puts [format "grt: %s from %s to %s for %s at %.1f ps" $name $master $kept [get_full_name $pin] $slew]
+    lappend sized $name
+  }
+  return $sized
+}
+
+# Size up the drivers of slow nets and route their changes
+# Only the sized cells move in legalization. Run 23's buffering here, with
+# every cell free, moved other long nets over the limit.
+estimate_parasitics -global_routing
+global_route -start_incremental
+# The threshold is seven eighths of the 320 ps limit
+set sized [size_slow_drivers 280]
+puts "grt: [llength $sized] drivers sized"
+if {[llength $sized]} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[string map {\\ {}} [$inst getName]] in $sized} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+}
+global_route -end_incremental -congestion_report_file $reports/9_grt_congestion_sized.rpt
+
 # Fill the rows before detailed routing, so that the router sees the fill
 # Filled before global routing, the decap cells' obstructions overflowed the
 # router's edge capacity (GRT-0228).

@@ -19,6 +19,7 @@ set setup_margin 0
 set tree_setup_margin 45
 set tree_hold_margin 20
 set tree_slew_margin 25
+set scan_driver_slew 120
 set tree_skew_lead 35
 
 # Put the registers that hang on a trunk of the tree behind a leaf of their own
@@ -154,6 +155,29 @@ proc write_clock_reports {stage directory} {
   tee -append -file $path {report_clock_skew -hold -digits 1}
   tee -append -file $path {report_clock_latency -digits 1}
   tee -append -file $path {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}
+
+# Give the weakest scan flops that drive slow nets the next drive strength
+# Scan flops are barred from mapping, so repair buffers their nets to the
+# slew margin and never sizes them. Run 22's two slew misses were SDFHx1
+# flops on 57 um scan hops, at 153 and 148 ps on placement parasitics and
+# 369 and 348 ps at global route. As SDFHx2, one site wider with the same
+# input capacitance, they read 244 and 220 ps at global route.
+proc size_scan_drivers {slew} {
+  estimate_parasitics -placement
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^SDFHx1_ASAP7_75t_(S?L)$} [[$inst getMaster] getName] -> flavour]} continue
+    set name [$inst getName]
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/QN]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $slew} continue
+    replace_cell [get_cells $name] [lindex [get_lib_cells SDFHx2_ASAP7_75t_$flavour] 0]
+    incr sized
+  }
+  puts "repair: $sized SDFHx1 flops over [format %.0f $slew] ps at a load taken to SDFHx2"
 }
 
 # Registers that a data port reaches, or that reach an output, through logic alone
