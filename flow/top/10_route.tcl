@@ -48,3 +48,18 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out/10_route.spef
 puts "route: wrote $out/10_route.spef"
+
+# Clock arrivals on the extracted wires, for each corner, beside those of
+# the global route stage
+# Run 25's macro clock pins came about 100 ps later at FF in sign-off than
+# the global route's estimate gave. The branch report names the stage
+# whose delay grew.
+foreach corner $cts_corners {
+  read_spef -corner $corner $out/10_route.spef
+}
+set arrivals $reports/10_route_clock_arrivals.txt
+close [open $arrivals w]
+report_clock_arrivals extracted $arrivals
+set branches $reports/10_route_clock_branches.txt
+close [open $branches w]
+report_clock_branches extracted $branches

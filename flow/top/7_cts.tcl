@@ -161,6 +161,62 @@ foreach iterm $partition_sinks {
   dict lappend partition_groups "slot_[expr {$index % 4}]" $iterm
 }
 dict set roots partition [clock_branch partition $partition_groups]
+
+# Break the branches' long wires with repeaters
+# The branches cross the spine with wires of up to 150 um. Run 26's macro
+# branch read 356 ps at SS before any delay buffer, most of it wire, which
+# scales little from SS to FF while the register tree's buffers do. At run
+# 25's FF sign-off its macros were clocked 62 ps after the store registers
+# that should follow them by 60. Each load farther than the limit from its
+# driver gets a chain of repeaters on its own, spaced evenly along the
+# route, upright first and then across.
+proc add_branch_repeaters {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_buffer]
+  set drivers [lmap inst [$block getInsts] {
+    expr {[regexp {^clock_(macro|partition)_} [$inst getName]] ? $inst : [continue]}}]
+  set added 0
+  foreach driver $drivers {
+    set net [[$driver findITerm Y] getNet]
+    lassign [[$driver findITerm Y] getAvgXY] found start_x start_y
+    set index 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [$load getAvgXY] found end_x end_y
+      set rise [expr {$end_y - $start_y}]
+      set run [expr {$end_x - $start_x}]
+      set length [expr {abs($rise) + abs($run)}]
+      set count [expr {int(ceil($length / ($limit * 1000.0))) - 1}]
+      if {$count < 1} continue
+      set source $net
+      for {set step 1} {$step <= $count} {incr step} {
+        set along [expr {$length * $step / ($count + 1.0)}]
+        if {$along <= abs($rise)} {
+          set x $start_x
+          set y [expr {$start_y + ($rise < 0 ? -$along : $along)}]
+        } else {
+          set x [expr {$start_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
+          set y $end_y
+        }
+        set name "[$driver getName]_repeater_${index}_$step"
+        set repeater [odb::dbInst_create $block $master $name]
+        $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+        $repeater setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "${name}_net"]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $source
+        [$repeater findITerm Y] connect $output
+        set source $output
+        incr added
+      }
+      $load disconnect
+      $load connect $source
+      incr index
+    }
+  }
+  puts "cts: $added repeaters on the macro and partition branches"
+}
+add_branch_repeaters $branch_repeater_length
 global_connect
 
 # Measure the mean latency of a group of clock pins at the slow corner, in ps

@@ -32,6 +32,9 @@ report_worst_slack -min -digits 1
 set arrivals $reports/9_grt_clock_arrivals.txt
 close [open $arrivals w]
 report_clock_arrivals routed $arrivals
+set branches $reports/9_grt_clock_branches.txt
+close [open $branches w]
+report_clock_branches routed $branches
 set held [hold_heavy_partition_nets 100]
 puts "grt: repair_design"
 global_route -start_incremental
@@ -55,6 +58,7 @@ puts "grt: held [llength $clock_cells] clock tree cells during legalization"
 global_route -end_incremental -congestion_report_file $reports/9_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 report_clock_arrivals rerouted $arrivals
+report_clock_branches rerouted $branches
 
 # Leave timing repair to the ECO on extracted parasitics
 # The incremental route after repair_timing here stopped with GRT-0228 (an

@@ -15,6 +15,7 @@ set macro_leaf_buffer BUFx6f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
 set macro_clock_lead 60
+set branch_repeater_length 50
 set macro_clock_pins {rclk wclk}
 set partition_clock_pin clk
 set cts_corners {SS FF}
@@ -153,6 +154,49 @@ proc report_clock_arrivals {stage path} {
   close $channel
   tee -quiet -append -file $path [list report_checks -path_delay min -corner $::setup_corner \
     -format full_clock_expanded -digits 1]
+}
+
+# Write the delay of each stage of the macro and partition clock branches
+# For every net that a branch buffer drives (the delay buffers, root, halves,
+# groups and macro leaves of the clock tree stage), the clock arrival at the
+# driver's output and the latest and mean arrival at its loads, at each
+# corner, so that the stage where a branch gains delay between two
+# parasitic estimates can be read. The arrival at every macro clock pin
+# follows.
+proc report_clock_branches {stage path} {
+  set channel [open $path a]
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    set name [$inst getName]
+    if {![regexp {^(clock_(macro|partition)_|delay_(macro|partition)_)} $name]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set driver [get_pins $name/Y]
+    set loads [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? [get_pins [format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]]] : [continue]}}]
+    foreach corner $::cts_corners {
+      set at_driver [mean_pin_latency [list $driver] $corner]
+      set latest 0.0
+      set total 0.0
+      foreach load $loads {
+        set time [mean_pin_latency [list $load] $corner]
+        set latest [expr {max($latest, $time)}]
+        set total [expr {$total + $time}]
+      }
+      puts $channel [format "%-10s %-3s %-28s %-22s loads %3d  output %7.1f  load mean %7.1f  latest %7.1f ps" \
+        $stage $corner $name [[$inst getMaster] getName] [llength $loads] $at_driver \
+        [expr {$total / max(1, [llength $loads])}] $latest]
+    }
+  }
+  foreach corner $::cts_corners {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::macro_cell" *] -filter "name == rclk"] {
+      puts $channel [format "%-10s %-3s macro clock %-40s %7.1f ps" $stage $corner [get_full_name $pin] \
+        [mean_pin_latency [list $pin] $corner]]
+    }
+  }
+  close $channel
 }
 
 # Keep repair off the nets into heavy partition inputs
