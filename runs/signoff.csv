@@ -8,18 +8,18 @@ hsr_eval,bench_same_block_bubbles,2
 hsr_eval,bench_samples_per_cycle,64
 hsr_eval,bench_sustained_end_ns,2417
 hsr_eval,bench_sustained_start_ns,881
-hsr_eval,cell_area_um2,7874.09
+hsr_eval,cell_area_um2,7842.74
 hsr_eval,core_area_um2,10850.4
 hsr_eval,die_area_um2,11397.1
 hsr_eval,excepted_endpoints,85
 hsr_eval,exceptions,3
-hsr_eval,hold_slack_ns,-0.000433
+hsr_eval,hold_slack_ns,0.006122
 hsr_eval,period_ns,1
-hsr_eval,power_mw,11.4365
-hsr_eval,setup_slack_ns,0.005193
+hsr_eval,power_mw,11.3729
+hsr_eval,setup_slack_ns,0.010657
 hsr_eval,synth_cells,47918
 hsr_eval,timed_endpoints,29238
-hsr_eval,wire_length_um,305945
+hsr_eval,wire_length_um,305202
 hsr_top,bench_cycles,3466
 hsr_top,bench_idle_end_ns,2097
 hsr_top,bench_idle_start_ns,97
