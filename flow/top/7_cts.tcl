@@ -67,6 +67,73 @@ puts "cts: building the register trees"
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
 
+# Give registers far from their leaf buffer a leaf of their own
+# The tree builder put two feeder registers on a leaf whose other seven
+# registers and buffer stand 90 um away, and run 28 read 100 ps of clock
+# slew at TT there, against 60. Loads farther than the limit from their
+# driver are grouped by distance, and each group gets a buffer at its centre.
+proc split_far_leaves {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::macro_leaf_buffer]
+  set reach [expr {round($limit * 1000)}]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![regexp $::scan_flop_pattern [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    while {[llength $far]} {
+      lassign [lindex $far 0] first first_x first_y
+      set group {}
+      set rest {}
+      foreach load $far {
+        lassign $load iterm x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $reach / 2} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set name "[$net getName]_far_$added"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      puts "cts: [llength $group] registers of [$net getName] behind $name"
+      incr added
+    }
+  }
+  puts "cts: $added leaves added for registers far from their leaf buffer"
+}
+split_far_leaves $far_leaf_distance
+
 # Give each port one root pin
 # The tree builder may add delay buffers beside its root buffer on the port
 # net. A head buffer then drives them all, so that delay for the whole tree

@@ -16,6 +16,7 @@ set delay_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
 set macro_clock_lead 60
 set branch_repeater_length 50
+set far_leaf_distance 40
 set macro_clock_pins {rclk wclk}
 set partition_clock_pin clk
 set cts_corners {SS FF}
