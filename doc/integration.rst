@@ -143,9 +143,12 @@ their hold without delay cells. In run 12 the lead was 72.2 ps at FF and
 macro input hold of +10.1 ps at FF; run 16 measured 122.3 ps at SS and 69.1
 ps at FF, and run 21 (the global route that run 25 routed) 114.5 ps at SS
 and 66.9 ps at FF. The lead is measured against the partition registers:
-the top's own store registers are clocked earlier, and in the routed top
-(run 25) the tag macros' clock comes 62 ps after the register that drives
-their read enables, where hold misses by 26.4 ps at FF. The partition's budgets for the macros' read data take the lead
+the top's own store registers are clocked earlier, and in run 25, whose
+macro branch was mostly wire, the tag macros' clock came 62 ps after the
+register that drives their read enables. Since the branches carry
+repeaters (run 28), the tree stage leaves a lead of 40.9 ps at SS, the
+routed macro clock pins come 11 ps later than global route estimated, and
+every macro input meets hold in sign-off. The partition's budgets for the macros' read data take the lead
 as one window at every corner: the data arrives 70.5 to 172.8 ps after the
 partition's mean clock arrival. You see the lead only as part of the
 engine's timing.
@@ -265,7 +268,7 @@ chain on ``aclk``. The package sets the counts (``EVAL_SCAN_CHAINS`` and
      - ``aclk``
      - 78
 
-The lengths are those of partition run 22 and top run 25, traced by
+The lengths are those of partition run 29 and top run 28, traced by
 ``make check-scan-top``, which shifted all 184 chains through the hierarchy. A rerouted level can change them by a few flops,
 because chains are stitched by placement.
 
@@ -302,13 +305,13 @@ top's drop to the partition strap plus the partition's own drop from it.
      - 2% (14 mV at TT)
      - the bumps to the partition straps and macro pins, with 1.2 mW for
        each macro
-     - 1.82% at ``VDD`` and 1.49% at ``VSS`` with the 40 um array and the
-       seven-row via stacks (run 25). Run 12 read 2.04% at ``VDD`` with
+     - 1.66% at ``VDD`` and 1.35% at ``VSS`` with the 40 um array and the
+       seven-row via stacks (run 28). Run 12 read 2.04% at ``VDD`` with
        50 um bumps.
    * - ``hsr_eval``
      - 1% (7 mV at TT)
      - the partition's M5 straps
-     - 0.26% at ``VDD``, 0.28% at ``VSS`` (run 22)
+     - 0.25% at ``VDD``, 0.28% at ``VSS`` (run 29)
 
 A drop ahead of the bumps is outside this budget.
 
@@ -410,9 +413,9 @@ and the whole engine. Sign-off counts 1.2 mW for each of the 40 macros
 Open items
 ----------
 
-The design is not signed off. The misses below stand in the sign-off pending
-list and the run table, and are current as of the runs named in each row.
-Each new run renews them there.
+The partition is signed off (run 29). The design as a whole is not: the
+misses below stand in the sign-off pending list and the run table, as of
+the runs named in each row.
 
 .. list-table::
    :header-rows: 1
@@ -420,42 +423,17 @@ Each new run renews them there.
    * - Item
      - Figure
      - Run
-   * - partition slew
-     - 2 scan pins over 320 ps at SS, ``setup_edge_row[104]_reg/SI`` at
-       357.6 ps and ``u_depth.oldest_word[81]_reg/SI`` at 333.5 ps; every
-       other partition check passes
-     - 22
    * - same-block bubbles in the corner scene
      - 2 against at most 1, in ``+test=corner``
      - RTL
-   * - top hold
-     - -26.4 ps at FF, 47 endpoints at the tag macros' read enables, where
-       the macro clock comes 62 ps after the launching register; -0.4 ps at
-       TT at one scan input
-     - 25
-   * - top slew
-     - 32 pins over 320 ps at FF and 16 at TT, worst 352.3 ps; none at SS
-     - 25
    * - top clock slew at TT
-     - 77.6 ps against 60 ps at 2 clock pins of the feeder
-     - 25
-   * - top routing
-     - 2 M6 spacing markers at the supply straps, left by the capped route
-     - 25
-   * - top DRC
-     - 2 M6.S.1 markers at (118.75, 210.41) um, where the route left one of
-       its 2 markers, on 290 of the die's 1,449 windows; run 12's 2,517
-       markers on M6 and V7 at the via stacks are gone with the seven-row
-       stacks
-     - 25
-   * - top and partition views
-     - the top was placed and routed with run 18's partition LEF, which has
-       the pins and outline of run 22's but not its RVT implant
-       obstructions
-     - 25
+     - 100.2 ps against 60 ps at 2 feeder registers on a far leaf; the fix
+       (a leaf of their own) reads 7.8 ps at global route in run 30
+     - 28
    * - flat timing across the hierarchy
-     - setup met; hold -26.4 ps at FF in ``func`` and -41.4 ps in ``shift``
-     - 22 and 25
+     - setup met; hold -3.3 ps at FF in ``func`` and -15.0 ps in ``shift``,
+       at partition flops fed from ``scan_in`` ports
+     - 28 with 29
 
 Until the README says that both levels sign off, treat every view as
 preliminary.

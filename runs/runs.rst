@@ -327,3 +327,53 @@ table.
      - 104128 (global route)
      - 1bbc8d7
      - *Seventh back-end pass: RVT hold cells and SLVT slew drivers in the swap*
+   * - 27
+     - ``hsr_eval``
+     - from an empty build folder: scan flops on slow nets sized up after
+       the tree, routed, swap; 2 slew pins on port nets, not signed off
+     - +6.3 (flow, after the swap)
+     - 0
+     - +2.9 (flow)
+     - 0
+     - 0 (router)
+     - 7890 (repair)
+     - 3a732bd without its global-route step
+     - *Eighth back-end pass: stronger drivers for slow nets and repeaters on the clock branches*
+   * - 28
+     - ``hsr_top``
+     - on run 27's views, with repeaters on the clock branches, from
+       synthesis; route clean after 7 iterations, full sign-off run with
+       run 29's partition
+     - +3.3
+     - 0
+     - +5.5
+     - 0
+     - 0 (router and deck)
+     - 104138
+     - d6cb444
+     - *Eighth back-end pass: stronger drivers for slow nets and repeaters on the clock branches*
+   * - 29
+     - ``hsr_eval``
+     - run 27's repaired placement with drivers sized at global route,
+       routed, swap, full sign-off run: SIGNOFF PASS
+     - +10.7
+     - 0
+     - +6.1
+     - 0
+     - 0 (router and deck)
+     - 7842.7
+     - 3a732bd
+     - *Eighth back-end pass: stronger drivers for slow nets and repeaters on the clock branches*
+   * - 30
+     - ``hsr_top``
+     - on run 29's views, with far registers given leaves of their own,
+       from synthesis to global route; detailed route not finished in this
+       pass
+     - +26.4 (global route)
+     - 0
+     - +15.3 (global route)
+     - 0
+     - not run
+     - not read
+     - f6e687f
+     - *Eighth back-end pass: stronger drivers for slow nets and repeaters on the clock branches*

@@ -25,19 +25,19 @@ hsr_top,bench_idle_end_ns,2097
 hsr_top,bench_idle_start_ns,97
 hsr_top,bench_partial_end_ns,2033
 hsr_top,bench_partial_start_ns,753
-hsr_top,bench_same_block_bubbles,0
+hsr_top,bench_same_block_bubbles,2
 hsr_top,bench_samples_per_cycle,64
 hsr_top,bench_sustained_end_ns,2417
 hsr_top,bench_sustained_start_ns,881
-hsr_top,cell_area_um2,3099.11
+hsr_top,cell_area_um2,3272
 hsr_top,core_area_um2,137571
 hsr_top,die_area_um2,137691
 hsr_top,excepted_endpoints,368
 hsr_top,exceptions,4
-hsr_top,hold_slack_ns,-0.013676
+hsr_top,hold_slack_ns,0.005505
 hsr_top,period_ns,1
-hsr_top,power_mw,139.379
-hsr_top,setup_slack_ns,-0.072633
-hsr_top,synth_cells,7061
-hsr_top,timed_endpoints,29018
-hsr_top,wire_length_um,769131
+hsr_top,power_mw,51.7338
+hsr_top,setup_slack_ns,0.003271
+hsr_top,synth_cells,6863
+hsr_top,timed_endpoints,29082
+hsr_top,wire_length_um,782155
