@@ -249,8 +249,14 @@ global route, no clock pin stood over 45 ps at TT, and the two feeder
 registers read 7.8 ps. After repair there, setup was +26.4 ps and hold
 +15.3 ps.
 
-Run 30 was still in its detailed route when this record was written, so it
-has no sign-off figures here.
+Run 30's detailed route converged more slowly than run 28's. After each
+iteration it had::
+
+    11999 3622 2585 314 201 126 72 10 10
+
+It was still routing, 70 minutes in, when this pass ended, so run 30 has
+no routed database and no sign-off figures. The clock slew fix is therefore
+judged at global route only, and run 28 stays the top of record.
 
 Own checks on run 28 with run 29's partition
 --------------------------------------------

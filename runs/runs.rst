@@ -367,8 +367,8 @@ table.
    * - 30
      - ``hsr_top``
      - on run 29's views, with far registers given leaves of their own,
-       from synthesis to global route; detailed route not finished in this
-       pass
+       from synthesis; detailed route at 10 markers after 9 iterations
+       when the pass ended
      - +26.4 (global route)
      - 0
      - +15.3 (global route)

@@ -20,8 +20,9 @@ clean and meets setup (+3.3 ps at SS), hold (+5.5 ps), slew, DRC, LVS and
 the 2% IR drop, now that its macro and partition clock branches carry
 repeaters. It misses the clock slew limit at TT at two feeder registers that
 the tree hung on a leaf 90 um away (100.2 ps against 60). The fix (commit
-f6e687f) reads 7.8 ps there at global route in run 30, which was still
-routing when this was written. The top's
+f6e687f) reads 7.8 ps there at global route in run 30, whose detailed
+route had not finished (10 markers after 9 iterations) when this pass
+ended. The top's
 sign-off stays open on the same-block bubbles (2 in the corner scene, a
 goal of at most 1), and flat timing across the hierarchy misses hold at
 the scan inputs by up to 15 ps (record *Eighth back-end pass: stronger
