@@ -168,7 +168,7 @@ delay buffers were placed and the stage only adds delay. At global route
 the macros were clocked at 304.8 ps and the drain's entry registers at
 376.9 ps at FF. After repair there, setup was +2.0 ps and hold +14.0 ps.
 
-The route was clean after 7 iterations and 3,105 s, shared with run 29's
+The route was clean after 8 iterations and 3,105 s, shared with run 29's
 route (markers after each iteration: 7030 2182 1677 126 35 2 2 0), so the
 stage's 20-iteration cap was not reached and no ECO round ran. On the
 route's own extraction, read for each corner, the macro clock pins came

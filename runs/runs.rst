@@ -342,7 +342,7 @@ table.
    * - 28
      - ``hsr_top``
      - on run 27's views, with repeaters on the clock branches, from
-       synthesis; route clean after 7 iterations, full sign-off run with
+       synthesis; route clean after 8 iterations, full sign-off run with
        run 29's partition
      - +3.3
      - 0

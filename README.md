@@ -102,7 +102,7 @@ levels, the partition's flow through placement with its floorplan check,
 the sign-off command's early run on the placed partition and on the
 synthesized top, the reset and scan-shift checks, and each of the
 project's own checks on a bad input, where it must fail. It takes about
-16 minutes.
+20 minutes.
 
 `make signoff` builds both levels from the RTL to GDS and views, runs the
 sign-off command at each level (`SIGNOFF_RECORD=--record` renews
