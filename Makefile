@@ -245,16 +245,27 @@ ci: signoff-function eval-ci top-synth-early top-check-bad ci-checks
 
 # Every level from the RTL to GDS and views, then sign-off and the own checks
 # The partition is finished in a make of its own, so that the top's stages
-# are read with the rules of the routed partition's views. Every step runs
-# even when an earlier sign-off fails, and the target fails at the end.
+# are read with the rules of the routed partition's views. The partition's
+# sign-off runs while the top is built, and the top's sign-off while the own
+# checks run; each writes only its own folder. Every step runs even when an
+# earlier sign-off fails, and the target fails at the end.
 signoff:
 	$(MAKE) --no-print-directory eval-final
-	$(MAKE) --no-print-directory eval-views top-finish
-	@status=0; \
-	$(MAKE) --no-print-directory eval-signoff || status=1; \
-	$(MAKE) --no-print-directory top-signoff || status=1; \
-	$(MAKE) --no-print-directory -k checks checks-bad eval-check top-check || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi; \
+	$(MAKE) --no-print-directory eval-views
+	@mkdir -p build/signoff; status=0; \
+	$(MAKE) --no-print-directory eval-signoff > build/signoff/eval-signoff.out 2>&1 & eval_job=$$!; \
+	$(MAKE) --no-print-directory top-finish || status=1; \
+	wait $$eval_job || status=1; \
+	echo "signoff: the partition's sign-off, from build/signoff/eval-signoff.out"; \
+	tail -n 5 build/signoff/eval-signoff.out; \
+	if [ $$status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory top-signoff > build/signoff/top-signoff.out 2>&1 & top_job=$$!; \
+	  $(MAKE) --no-print-directory -k checks checks-bad eval-check top-check || status=1; \
+	  wait $$top_job || status=1; \
+	  echo "signoff: the top's sign-off, from build/signoff/top-signoff.out"; \
+	  tail -n 5 build/signoff/top-signoff.out; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: a build step, a sign-off run or an own check failed"; exit 1; fi; \
 	echo "signoff: both levels signed off or open, and every own check passed"
 
 FORCE:
