@@ -159,15 +159,15 @@ proc partition_of {instance} {
 }
 
 # Count port budgets from the top's own registers
-# The top's sign-off reads the partitions as views, so its mean clock arrival
-# covers only the top's registers. The measure here leaves the partition
-# registers out, and the SDC is read from a copy that does not source the
-# measure again.
+# The top's sign-off reads the partitions as views and the layout's database,
+# so its mean clock arrival covers only the top's registers, macros left out.
+# The measure here leaves the partition registers and the macros out, and the
+# SDC is read from a copy that does not source the measure again.
 source /opt/signoff/sdc.tcl
 rename ::clock_arrival::latencies ::clock_arrival::every_latency
 proc ::clock_arrival::latencies {{skip {}}} {
   set kept {}
-  dict for {clock pins} [::clock_arrival::every_latency $skip] {
+  dict for {clock pins} [::clock_arrival::every_latency [concat $skip $::macro_cells]] {
     dict for {pin corners} $pins {
       if {[partition_of [get_full_name [$pin instance]]] eq ""} {
         dict set kept $clock $pin $corners
@@ -189,13 +189,6 @@ set channel [open $sdc_copy w]
 puts -nonewline $channel $text
 close $channel
 
-# Read the constraints of the mode with the built clock tree
-set ::clock_tree_built 1
-set ::env(HSR_MODE) $mode
-say "reading $::env(FLAT_SDC) in mode $mode, its budgets from the top's own registers"
-set sdc_log [capture $work/sdc.log [list read_sdc $sdc_copy]]
-figure sdc_warnings [regexp -all -line {^(Warning|Error)} $sdc_log]
-
 # Find the clock-gate enables held at 1
 proc held_gate_pins {} {
   set held {}
@@ -213,11 +206,15 @@ proc held_gate_pins {} {
 # in shift the gated registers would go untimed. The constant then stays on
 # every scan multiplexer, and the clock gates lose only the check on the pin
 # that the mode holds.
-set held [held_gate_pins]
-set scan_pins {}
-if {[llength $held]} {
+set moved_pins 0
+proc move_scan_constant {} {
+  set held [held_gate_pins]
+  if {![llength $held]} {
+    return
+  }
+  set scan_pins {}
   foreach pin [get_pins -hierarchical */SE] {
-    if {[regexp $scan_flop_pattern [get_property [$pin instance] ref_name]]
+    if {[regexp $::scan_flop_pattern [get_property [$pin instance] ref_name]]
         && [sta::pin_sim_logic_value $pin] eq "1"} {
       lappend scan_pins $pin
     }
@@ -234,8 +231,39 @@ if {[llength $held]} {
   foreach pin $held {
     set_disable_timing -from CLK -to [get_property $pin lib_pin_name] [$pin instance]
   }
+  incr ::moved_pins [llength $scan_pins]
 }
-figure case_moved [llength $scan_pins]
+
+# Read the constraints of the mode with the built clock tree
+# The constant is moved as soon as the SDC sets it, so that the port budgets
+# further down the SDC measure the clock through the opened gates, as the
+# sign-off session does. Otherwise only the ungated registers count, and in
+# shift the budgets start from the earliest of them (12.6 ps earlier at FF on
+# the run-28 top than sign-off's reference).
+set ::clock_tree_built 1
+set ::env(HSR_MODE) $mode
+say "reading $::env(FLAT_SDC) in mode $mode, its budgets from the top's own registers"
+rename set_case_analysis ::flat_set_case_analysis
+proc set_case_analysis {args} {
+  uplevel 1 [list ::flat_set_case_analysis {*}$args]
+  if {[lindex $args 0] in {1 one rise}} {
+    move_scan_constant
+  }
+}
+set failed [catch {capture $work/sdc.log [list read_sdc $sdc_copy]} sdc_log]
+rename set_case_analysis {}
+rename ::flat_set_case_analysis set_case_analysis
+if {$failed} {
+  error $sdc_log
+}
+figure sdc_warnings [regexp -all -line {^(Warning|Error)} $sdc_log]
+foreach {clock label} [array get ::clock_arrival::chosen] {
+  say "port budgets of [lindex [split $clock ,] 0] from [lindex [split $clock ,] 1]"
+}
+
+# A constant that the SDC set otherwise than by set_case_analysis
+move_scan_constant
+figure case_moved $moved_pins
 figure held_gates [llength [held_gate_pins]]
 
 # Read the parasitics again, since loads set after them are timed wrongly
