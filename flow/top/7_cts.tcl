@@ -132,6 +132,86 @@ proc split_far_leaves {limit} {
   }
   puts "cts: $added leaves added for registers far from their leaf buffer"
 }
+
+# Hang clock gates far from their leaf buffer on the nearest leaf of their tree
+# In run 31 the tree builder put the gate of the drain's entry group 1 on a
+# leaf 200 um north of it, beside a delay buffer, while the gates of entry
+# groups 0 and 2 and of the tag output, 6 um from it, hang on a leaf 24 um
+# away. The builder's own net repair broke the 200 um net with two buffers,
+# and after detailed routing the gate was clocked 48 ps later at FF than
+# global routing had estimated (378.4 against 330.0 ps) and 83 ps after its
+# neighbours. Hold from the tag output registers into that group's scan
+# inputs, repaired on the estimate, missed by 8.6 ps after routing. A gate
+# farther than the limit from its leaf buffer, counted past the buffers of
+# the net repair, moves to the nearest leaf buffer of the same tree if that
+# one is within the limit, and those buffers go. Leaves of one tree stand at
+# one depth.
+proc hang_far_gates {limit} {
+  set block [ord::get_db_block]
+  set reach [expr {round($limit * 1000)}]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+      dict lappend leaves $tree [$inst findITerm Y]
+    }
+  }
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![regexp $::clock_gate_pattern [[$gate getMaster] getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} continue
+
+    # Walk up through the buffers that the tree's net repair put in
+    set chain {}
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq "" || ![regexp {^(wire|max_length)\d+$} [[$driver getInst] getName]]} break
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} break
+      lappend chain [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$driver eq "" || ![regexp {^clkbuf_leaf_\d+_(.+)$} [[$driver getInst] getName] -> tree]} continue
+
+    lassign [$clock_pin getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $reach} continue
+    set best ""
+    set best_distance $reach
+    foreach other [dict get $leaves $tree] {
+      if {$other eq $driver} continue
+      lassign [$other getAvgXY] found other_x other_y
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_distance <= $best_distance} {
+        set best $other
+        set best_distance $other_distance
+      }
+    }
+    if {$best eq ""} {
+      puts [format "cts: clock gate %s stands %.1f um from its leaf %s, and no leaf of its tree within %.0f um" \
+        [$gate getName] [expr {$distance / 1000.0}] [[$driver getInst] getName] $limit]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [$best getNet]
+    foreach buffer [lreverse $chain] {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    puts [format "cts: clock gate %s from %s (%.1f um, %d net repair buffers removed) to %s (%.1f um)" \
+      [$gate getName] [[$driver getInst] getName] [expr {$distance / 1000.0}] [llength $chain] \
+      [[$best getInst] getName] [expr {$best_distance / 1000.0}]]
+    incr moved
+  }
+  puts "cts: $moved clock gates moved to a nearer leaf"
+}
+hang_far_gates $far_leaf_distance
 split_far_leaves $far_leaf_distance
 
 # Give each port one root pin
@@ -239,47 +319,13 @@ dict set roots partition [clock_branch partition $partition_groups]
 # route, upright first and then across.
 proc add_branch_repeaters {limit} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::clock_buffer]
   set drivers [lmap inst [$block getInsts] {
     expr {[regexp {^clock_(macro|partition)_} [$inst getName]] ? $inst : [continue]}}]
   set added 0
   foreach driver $drivers {
     set net [[$driver findITerm Y] getNet]
     lassign [[$driver findITerm Y] getAvgXY] found start_x start_y
-    set index 0
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      lassign [$load getAvgXY] found end_x end_y
-      set rise [expr {$end_y - $start_y}]
-      set run [expr {$end_x - $start_x}]
-      set length [expr {abs($rise) + abs($run)}]
-      set count [expr {int(ceil($length / ($limit * 1000.0))) - 1}]
-      if {$count < 1} continue
-      set source $net
-      for {set step 1} {$step <= $count} {incr step} {
-        set along [expr {$length * $step / ($count + 1.0)}]
-        if {$along <= abs($rise)} {
-          set x $start_x
-          set y [expr {$start_y + ($rise < 0 ? -$along : $along)}]
-        } else {
-          set x [expr {$start_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
-          set y $end_y
-        }
-        set name "[$driver getName]_repeater_${index}_$step"
-        set repeater [odb::dbInst_create $block $master $name]
-        $repeater setLocation [expr {round($x)}] [expr {round($y)}]
-        $repeater setPlacementStatus PLACED
-        set output [odb::dbNet_create $block "${name}_net"]
-        $output setSigType CLOCK
-        [$repeater findITerm A] connect $source
-        [$repeater findITerm Y] connect $output
-        set source $output
-        incr added
-      }
-      $load disconnect
-      $load connect $source
-      incr index
-    }
+    incr added [repeat_clock_loads [$driver getName] $net $start_x $start_y $limit]
   }
   puts "cts: $added repeaters on the macro and partition branches"
 }

@@ -43,22 +43,73 @@ proc macro_lead {corner} {
 # which is mostly wire, so a lead set at SS shrinks at FF. A buffer goes in on
 # each clock port ahead of every load but the macro branch, so that the
 # registers of clk, aclk and the partitions keep their balance.
-set lead_buffers 0
-while {[set lead [macro_lead $hold_corner]] < $macro_clock_lead && $lead_buffers < 20} {
-  foreach clock {clk aclk} {
-    set net [[$block findBTerm $clock] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![regexp {^(delay_macro_|clock_macro_root)} [[$iterm getInst] getName]]} {
-        lappend loads $iterm
+# A port load belongs to the macro branch when it is the branch's first delay
+# or root buffer, or a repeater chain that leads to one.
+proc feeds_macro_branch {iterm} {
+  set inst [$iterm getInst]
+  if {[regexp {^(delay_macro_|clock_macro_root)} [$inst getName]]} {
+    return 1
+  }
+  if {[regexp {_repeater_\d+_\d+$} [$inst getName]]} {
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        return [feeds_macro_branch $load]
       }
     }
-    insert_clock_buffer "delay_lead_${clock}_$lead_buffers" $delay_buffer $net $loads
   }
-  incr lead_buffers
-  global_connect
-  estimate_parasitics -placement
+  return 0
 }
+set lead_buffers 0
+proc meet_macro_lead {} {
+  global block hold_corner macro_clock_lead delay_buffer lead_buffers
+  while {[set lead [macro_lead $hold_corner]] < $macro_clock_lead && $lead_buffers < 20} {
+    foreach clock {clk aclk} {
+      set net [[$block findBTerm $clock] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![feeds_macro_branch $iterm]} {
+          lappend loads $iterm
+        }
+      }
+      insert_clock_buffer "delay_lead_${clock}_$lead_buffers" $delay_buffer $net $loads
+    }
+    incr lead_buffers
+    global_connect
+    estimate_parasitics -placement
+  }
+}
+meet_macro_lead
+
+# Break the long wires between the clock ports and the branch roots
+# The clk port stands on the west edge and the branch roots at the die
+# centre, 95 um away. In run 28 the lead buffer drove that wire to the
+# partition branch alone (1.4 kohm, 23 fF extracted), and the partition clock
+# pins arrived 23 ps later at FF after detailed routing than global routing
+# had estimated (202.5 to 225.4 ps), 13 ps of it on that one wire. Hold into
+# the partitions, repaired on the estimate, kept 5.5 ps at sign-off. The port
+# nets and the lead buffers' nets get the branches' repeaters, and the lead
+# is met again, since the macro branch's repeaters take some of it. The nets
+# inside a tree are left as the tree stage balanced them: run 32 repeated the
+# register tree's 131 um trunk as well, which clocked the gated registers
+# under it 40 ps later at SS than the ungated ones beside it, and setup from
+# tag_ready missed by 16.1 ps at global route.
+set port_repeaters 0
+foreach clock {clk aclk} {
+  set bterm [$block findBTerm $clock]
+  lassign [$bterm getFirstPinLocation] found x y
+  incr port_repeaters [repeat_clock_loads "clock_port_$clock" [$bterm getNet] $x $y $branch_repeater_length]
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^delay_lead_} [$inst getName]]} {
+    set output [$inst findITerm Y]
+    lassign [$output getAvgXY] found x y
+    incr port_repeaters [repeat_clock_loads [$inst getName] [$output getNet] $x $y $branch_repeater_length]
+  }
+}
+puts "repair: $port_repeaters repeaters between the clock ports and the branch roots"
+global_connect
+estimate_parasitics -placement
+meet_macro_lead
 set figures [open $reports/8_repair_lead.txt w]
 foreach corner $cts_corners {
   set value [macro_lead $corner]

@@ -100,6 +100,51 @@ proc insert_clock_buffer {name master net loads} {
   return $buffer
 }
 
+# Give each load of a clock net that lies farther than the limit from its
+# driver a chain of repeaters of its own, spaced evenly along the route,
+# upright first and then across; the repeaters are named after the driver.
+# Returns the number of repeaters added.
+proc repeat_clock_loads {name net start_x start_y limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_buffer]
+  set added 0
+  set index 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [$load getAvgXY] found end_x end_y
+    set rise [expr {$end_y - $start_y}]
+    set run [expr {$end_x - $start_x}]
+    set length [expr {abs($rise) + abs($run)}]
+    set count [expr {int(ceil($length / ($limit * 1000.0))) - 1}]
+    if {$count < 1} continue
+    set source $net
+    for {set step 1} {$step <= $count} {incr step} {
+      set along [expr {$length * $step / ($count + 1.0)}]
+      if {$along <= abs($rise)} {
+        set x $start_x
+        set y [expr {$start_y + ($rise < 0 ? -$along : $along)}]
+      } else {
+        set x [expr {$start_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
+        set y $end_y
+      }
+      set repeater_name "${name}_repeater_${index}_$step"
+      set repeater [odb::dbInst_create $block $master $repeater_name]
+      $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+      $repeater setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "${repeater_name}_net"]
+      $output setSigType CLOCK
+      [$repeater findITerm A] connect $source
+      [$repeater findITerm Y] connect $output
+      set source $output
+      incr added
+    }
+    $load disconnect
+    $load connect $source
+    incr index
+  }
+  return $added
+}
+
 # Read the timing views of several corners in one session
 proc read_top_corners {corners flavours} {
   suppress_message STA 1212
