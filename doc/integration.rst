@@ -148,7 +148,10 @@ macro branch was mostly wire, the tag macros' clock came 62 ps after the
 register that drives their read enables. Since the branches carry
 repeaters (run 28), the tree stage leaves a lead of 40.9 ps at SS, the
 routed macro clock pins come 11 ps later than global route estimated, and
-every macro input meets hold in sign-off. The partition's budgets for the macros' read data take the lead
+every macro input meets hold in sign-off. With repeaters from the clock
+port to the branch roots as well (run 33), the repair stage leaves 68.5 ps
+at FF and 96.6 ps at SS, and the extracted macro clock pins lead the
+drain's entry registers by 43 ps at FF. The partition's budgets for the macros' read data take the lead
 as one window at every corner: the data arrives 70.5 to 172.8 ps after the
 partition's mean clock arrival. You see the lead only as part of the
 engine's timing.
@@ -305,9 +308,9 @@ top's drop to the partition strap plus the partition's own drop from it.
      - 2% (14 mV at TT)
      - the bumps to the partition straps and macro pins, with 1.2 mW for
        each macro
-     - 1.66% at ``VDD`` and 1.35% at ``VSS`` with the 40 um array and the
-       seven-row via stacks (run 28). Run 12 read 2.04% at ``VDD`` with
-       50 um bumps.
+     - 1.69% at ``VDD`` and 1.73% at ``VSS`` with the 40 um array and the
+       seven-row via stacks (run 33; run 28 read 1.66% and 1.35%). Run 12
+       read 2.04% at ``VDD`` with 50 um bumps.
    * - ``hsr_eval``
      - 1% (7 mV at TT)
      - the partition's M5 straps
@@ -413,7 +416,7 @@ and the whole engine. Sign-off counts 1.2 mW for each of the 40 macros
 Open items
 ----------
 
-The partition is signed off (run 29). The design as a whole is not: the
+The partition is signed off (runs 29 and 34). The design as a whole is not: the
 misses below stand in the sign-off pending list and the run table, as of
 the runs named in each row.
 
@@ -426,14 +429,16 @@ the runs named in each row.
    * - same-block bubbles in the corner scene
      - 2 against at most 1, in ``+test=corner``
      - RTL
-   * - top clock slew at TT
-     - 100.2 ps against 60 ps at 2 feeder registers on a far leaf; the fix
-       (a leaf of their own) reads 7.8 ps at global route in run 30
-     - 28
    * - flat timing across the hierarchy
-     - setup met; hold -3.3 ps at FF in ``func`` and -15.0 ps in ``shift``,
-       at partition flops fed from ``scan_in`` ports
-     - 28 with 29
+     - hold met in both modes (+1.7 ps at FF); setup -0.7 ps in ``func`` at
+       SS at one endpoint, ``prim_valid_reg`` into the root clock gate of
+       ``u_eval_7``; the top's port registers 60.4 ps from their mean at SS
+       against 50 ps
+     - 33 with 29
+   * - the clean-checkout top of commit 638b3ad
+     - setup -1.6 ps at SS (``rec_valid``), hold -5.3 ps at FF into the tag
+       macros' read enables; closed by commit 7da586e in run 33
+     - 35
 
 Until the README says that both levels sign off, treat every view as
 preliminary.

@@ -377,3 +377,63 @@ table.
      - not read
      - f6e687f
      - *Eighth back-end pass: stronger drivers for slow nets and repeaters on the clock branches*
+   * - 31
+     - ``hsr_top``
+     - on run 29's views, repeaters from the clock ports to the branch
+       roots, from synthesis; routed clean, finished (no sign-off run)
+     - +3.3
+     - 0
+     - -8.6 (finish)
+     - 0
+     - 0 (router)
+     - 104133
+     - 7da586e (its repeater stage; without the clock-gate move)
+     - *Ninth back-end pass: flat hold at the partition inputs, and a clean build*
+   * - 32
+     - ``hsr_top``
+     - run 31 with clock gates on a near leaf and repeaters on the tree
+       trunks too; stopped at global route
+     - -16.1 (global route)
+     - -1.059
+     - +15.1 (global route)
+     - 0
+     - not run
+     - 104111
+     - not committed (trunk repeaters taken out again in 7da586e)
+     - *Ninth back-end pass: flat hold at the partition inputs, and a clean build*
+   * - 33
+     - ``hsr_top``
+     - run 32 from the repair stage with repeaters on the port and lead
+       nets only; routed clean, full sign-off run
+     - +13.1
+     - 0
+     - +2.3
+     - 0
+     - 0 (router); deck in the sign-off run
+     - 104089
+     - 7da586e
+     - *Ninth back-end pass: flat hold at the partition inputs, and a clean build*
+   * - 34
+     - ``hsr_eval``
+     - clean-checkout ``make signoff``; same netlist and LEF as run 29;
+       SIGNOFF PASS
+     - +10.7
+     - 0
+     - +6.1
+     - 0
+     - 0 (router and deck)
+     - 7842.7
+     - 638b3ad
+     - *Ninth back-end pass: flat hold at the partition inputs, and a clean build*
+   * - 35
+     - ``hsr_top``
+     - clean-checkout ``make signoff`` (run 30's flow); routed clean after
+       14 iterations; SIGNOFF FAIL: slack, record; open: goals
+     - -1.6
+     - -0.002
+     - -5.3
+     - 0
+     - 0 (router and deck)
+     - 104144
+     - 638b3ad
+     - *Ninth back-end pass: flat hold at the partition inputs, and a clean build*

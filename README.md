@@ -9,26 +9,25 @@ of the tile sends the tags to the pixel scheduler as 256-bit beats. It is
 built on ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with configuration and
 status behind AXI4-Lite at 500 MHz.
 
-<img src="runs/hsr_top_routed.png" width="110" alt="hsr_top routed (run 28): partitions west and east, the macro spine and the centre strip">
+<img src="runs/hsr_top_routed.png" width="110" alt="hsr_top routed (run 33): partitions west and east, the macro spine and the centre strip">
 
 The partition is signed off: run 29 (commit 3a732bd) gives SIGNOFF PASS
-with +10.7 ps of setup at SS and +6.1 ps of hold, after its slow nets got
-stronger drivers (scan flops after the tree, the drivers of nets near the
-slew limit at global route). The design as a whole is not signed off.
-The top (run 28, commit d6cb444, on the signed-off partition) routes
-clean and meets setup (+3.3 ps at SS), hold (+5.5 ps), slew, DRC, LVS and
-the 2% IR drop, now that its macro and partition clock branches carry
-repeaters. It misses the clock slew limit at TT at two feeder registers that
-the tree hung on a leaf 90 um away (100.2 ps against 60). The fix (commit
-f6e687f) reads 7.8 ps there at global route in run 30, whose detailed
-route had not finished (10 markers after 9 iterations) when this pass
-ended. The top's
-sign-off stays open on the same-block bubbles (2 in the corner scene, a
-goal of at most 1), and flat timing across the hierarchy misses hold at
-the scan inputs by up to 15 ps (record *Eighth back-end pass: stronger
-drivers for slow nets and repeaters on the clock branches*). Both levels
-were built from an empty build folder in this pass, but in stages, not by
-one `make signoff`. Every open item stands in `signoff/pending`.
+with +10.7 ps of setup at SS and +6.1 ps of hold, and run 34, built by one
+`make signoff` from a clean checkout of commit 638b3ad, gave the same
+netlist and SIGNOFF PASS again. The design as a whole is not signed off.
+The latest top, run 33 (commit 7da586e, on the signed-off partition), routes
+clean and meets setup (+13.1 ps at SS), hold (+2.3 ps at FF), slew, clock
+slew, LVS and the 2% IR drop (1.69% on VDD, 1.73% on VSS) in its sign-off
+run, now that the clock wires from the port to the branch roots carry
+repeaters and a far clock gate hangs on a near leaf. Its sign-off stays open
+on the same-block bubbles (2 in the corner scene, a goal of at most 1), and
+flat timing across the hierarchy still misses by -0.7 ps of setup at one
+partition clock-gate enable, with the top's port registers 60.4 ps from
+their mean at SS against 50. The clean-checkout top of commit 638b3ad
+(run 35) failed sign-off on timing (setup -1.6 ps, hold -5.3 ps), which
+run 33's flow closes. Details are in the record *Ninth back-end pass: flat
+hold at the partition inputs, and a clean build*; every open item stands in
+`signoff/pending`.
 
 The RTL is frozen at commit f724a44, the RTL of runs 11 and 12. The die outline that the plan's utilization gives is
 220.860 x 623.430 um (137,691 um2) for the top and 76.194 x 149.580 um for
@@ -56,14 +55,14 @@ stacks*). The partition RTL is unchanged.
 | Scan chains | at most 350 flops | partition 22 chains, longest 326, all 22 shift (run 29); top chains shifted through the hierarchy (run 28 with run 29) | `make check-scan`, `make check-scan-top` |
 | SLVT share | at most 28% | partition 7.5% (run 29, with 10 RVT cells); `make check-vt` passes on run 28 with run 29 | `make check-vt` |
 | Flops behind clock gates | at least 92% | `make check-gating` passes on run 28 with run 29 | `make check-gating` |
-| Idle power at TT | at most 15% of full load | 3.4% (estimate, gate-level simulation of the final netlists) | partition run 29, top run 28, `make check-power` |
-| Partial-load power at TT | at most 45% of full load | 24.8% (estimate, as above) | partition run 29, top run 28, `make check-power` |
+| Idle power at TT | at most 15% of full load | 3.5% (estimate, gate-level simulation of the final netlists) | runs 34 and 35 (clean `make signoff`), `make check-power` |
+| Partial-load power at TT | at most 45% of full load | 24.9% (estimate, as above) | runs 34 and 35, `make check-power` |
 | Top channels | at most 10 um | 9.99 um to the spine, 8.10 um between partitions | run 12 |
-| Macro clock lead at FF | about 60 ps | 40.9 ps at SS after the tree stage (target 60); at global route the macros are clocked 72 ps ahead of the drain's entry registers at FF, and the extracted route moves them 11 ps later (run 28) | run 28 |
-| Top setup and hold | 0 ps | setup +3.3 ps at SS, hold +5.5 ps, slew met | run 28, full sign-off run |
-| Top IR drop, routing, DRC | at most 2%, clean | IR 1.66% on VDD and 1.35% on VSS with the 40 um bumps; routing and deck DRC clean | run 28 |
-| Flat timing across the hierarchy | 0 ps | FAIL: setup met (+5.7 ps func at SS, shift met); hold -3.3 ps at FF in func and -15.0 ps in shift, at partition flops fed from `scan_in` ports; port registers 43.9 ps from the mean (limit 50) | `make check-flat` on run 28 with run 29's partition |
-| Sign-off at both levels | SIGNOFF PASS | partition PASS (run 29); top FAIL: clock slew at TT at 2 registers, same-block bubbles open (the other failures were pending rows that no longer matched a miss, now removed; levels passes in a separate run of that check) | partition run 29, top run 28 |
+| Macro clock lead at FF | about 60 ps | 68.5 ps at FF and 96.6 ps at SS after the repair stage; extracted, the macros are clocked 43 ps ahead of the drain's entry registers at FF | run 33 |
+| Top setup and hold | 0 ps | setup +13.1 ps at SS, hold +2.3 ps at FF, slew and clock slew met (run 35, the clean build of the earlier flow: -1.6 ps and -5.3 ps) | run 33, full sign-off run |
+| Top IR drop, routing, DRC | at most 2%, clean | IR 1.69% on VDD and 1.73% on VSS; routing clean; deck DRC: see the run table (run 35: clean) | run 33 |
+| Flat timing across the hierarchy | 0 ps | FAIL: hold met in both modes (+1.7 ps at FF); setup -0.7 ps in func at SS at one endpoint (`prim_valid_reg` into the root clock gate of `u_eval_7`); port registers 60.4 ps from the mean at SS (limit 50) | `make check-flat` on run 33 with run 29's partition |
+| Sign-off at both levels | SIGNOFF PASS | partition PASS (runs 29 and 34); top run 33 open on the same-block bubbles only (see the run table for its verdict); run 35 FAIL on slack and on the recorded power figure | runs 29, 33, 34, 35 |
 
 The power figures come from a gate-level simulation of the final netlists
 with their extracted parasitics (*Babahoyo-HSR power*), with 1.2 mW counted
@@ -106,7 +105,9 @@ project's own checks on a bad input, where it must fail. It takes about
 
 `make signoff` builds both levels from the RTL to GDS and views, runs the
 sign-off command at each level (`SIGNOFF_RECORD=--record` renews
-`runs/signoff.csv`) and then every own check: reset, gating, SLVT share,
+`runs/signoff.csv`), the partition's while the top is built and the top's
+while the own checks run, and then every own check. From a clean checkout
+it took 3 h 45 min on 15 cores (runs 34 and 35). The own checks are: reset, gating, SLVT share,
 scan shift at both levels, power, flat timing across the hierarchy
 (`make check-flat`, setup at SS and hold at FF in both modes, with the
 port-register clock window) and the floorplan checks. The partition closes
