@@ -215,9 +215,21 @@ build/signoff/hsr_top33``, every check, with run 29's partition views and
 GDS): timing met at every corner in both modes (setup +13.1 ps at SS,
 hold +2.3 ps at FF), clock slew met (the pending row of run 28's clock slew
 then matched nothing and was removed), IR drop 1.69% on VDD and 1.73% on
-VSS, LVS, equivalence, routing, bench and gate-level simulation pass. The
-figures of the checks that had not ended when this record was written are
-in the run table.
+VSS, deck DRC clean (2,864 s), and LVS, equivalence, routing, levels,
+bench, coverage, mutants and gate-level simulation pass. The run's verdict
+was ``SIGNOFF FAIL hsr_top (not signed off): 28 passed; failed: clocks;
+open: goals``: the one failed item was the pending row of run 28's clock
+slew, which the run read at its start and which matched nothing. With that
+row removed, ``signoff run signoff/hsr_top.toml --only clocks`` on the same
+files passed (16 of 16). The same-block bubbles goal is the only open item
+left on run 33; no single full run has shown that verdict.
+
+The top's recorded power figure (51.73 mW, from run 28's recorded run) no
+longer matched: sign-off now counts each partition with the 11.37 mW of
+its own run. ``signoff run signoff/hsr_top.toml --only power,record
+--record`` on run 33 renewed it to 142.74 mW in ``runs/signoff.csv``. Run
+33's full run ended after that and its record check read the renewed file
+(23 of 23).
 
 Flat timing of run 33 with run 29 (commit fcb0b73's check): hold met in
 both modes (+1.7 ps at FF), and the check still fails on two items: setup
@@ -269,8 +281,8 @@ before commit fcb0b73.
 
 Run 34 (``hsr_eval``): its netlist and LEF are byte-identical to run 29's.
 ``SIGNOFF PASS hsr_eval: 28 passed``, setup +10.7 ps at SS, hold +6.1 ps,
-cell area 7,842.7 um2, 11.37 mW. ``signoff run --release`` on it is in the
-run table.
+cell area 7,842.7 um2, 11.37 mW. ``signoff run signoff/hsr_eval.toml
+--release`` on the same build gave ``SIGNOFF PASS hsr_eval: 28 passed``.
 
 Run 35 (``hsr_top``): global route +25.2 ps setup and +15.1 ps hold (run
 30: +26.4 and +15.3 ps); route clean after 14 iterations; finish -3.4 ps

@@ -404,19 +404,20 @@ table.
    * - 33
      - ``hsr_top``
      - run 32 from the repair stage with repeaters on the port and lead
-       nets only; routed clean, full sign-off run
+       nets only; routed clean, full sign-off run: every check passes but
+       a stale pending row (since removed) and the open bubbles goal
      - +13.1
      - 0
      - +2.3
      - 0
-     - 0 (router); deck in the sign-off run
+     - 0 (router and deck)
      - 104089
      - 7da586e
      - *Ninth back-end pass: flat hold at the partition inputs, and a clean build*
    * - 34
      - ``hsr_eval``
      - clean-checkout ``make signoff``; same netlist and LEF as run 29;
-       SIGNOFF PASS
+       SIGNOFF PASS, and SIGNOFF PASS with ``--release``
      - +10.7
      - 0
      - +6.1

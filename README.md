@@ -17,8 +17,8 @@ with +10.7 ps of setup at SS and +6.1 ps of hold, and run 34, built by one
 netlist and SIGNOFF PASS again. The design as a whole is not signed off.
 The latest top, run 33 (commit 7da586e, on the signed-off partition), routes
 clean and meets setup (+13.1 ps at SS), hold (+2.3 ps at FF), slew, clock
-slew, LVS and the 2% IR drop (1.69% on VDD, 1.73% on VSS) in its sign-off
-run, now that the clock wires from the port to the branch roots carry
+slew, DRC, LVS and the 2% IR drop (1.69% on VDD, 1.73% on VSS) in its
+sign-off run, now that the clock wires from the port to the branch roots carry
 repeaters and a far clock gate hangs on a near leaf. Its sign-off stays open
 on the same-block bubbles (2 in the corner scene, a goal of at most 1), and
 flat timing across the hierarchy still misses by -0.7 ps of setup at one
@@ -60,9 +60,9 @@ stacks*). The partition RTL is unchanged.
 | Top channels | at most 10 um | 9.99 um to the spine, 8.10 um between partitions | run 12 |
 | Macro clock lead at FF | about 60 ps | 68.5 ps at FF and 96.6 ps at SS after the repair stage; extracted, the macros are clocked 43 ps ahead of the drain's entry registers at FF | run 33 |
 | Top setup and hold | 0 ps | setup +13.1 ps at SS, hold +2.3 ps at FF, slew and clock slew met (run 35, the clean build of the earlier flow: -1.6 ps and -5.3 ps) | run 33, full sign-off run |
-| Top IR drop, routing, DRC | at most 2%, clean | IR 1.69% on VDD and 1.73% on VSS; routing clean; deck DRC: see the run table (run 35: clean) | run 33 |
+| Top IR drop, routing, DRC | at most 2%, clean | IR 1.69% on VDD and 1.73% on VSS; routing and deck DRC clean | run 33 |
 | Flat timing across the hierarchy | 0 ps | FAIL: hold met in both modes (+1.7 ps at FF); setup -0.7 ps in func at SS at one endpoint (`prim_valid_reg` into the root clock gate of `u_eval_7`); port registers 60.4 ps from the mean at SS (limit 50) | `make check-flat` on run 33 with run 29's partition |
-| Sign-off at both levels | SIGNOFF PASS | partition PASS (runs 29 and 34); top run 33 open on the same-block bubbles only (see the run table for its verdict); run 35 FAIL on slack and on the recorded power figure | runs 29, 33, 34, 35 |
+| Sign-off at both levels | SIGNOFF PASS | partition PASS (runs 29 and 34, and `--release` on run 34); top run 33: every check passes but the open same-block bubbles goal (its full run failed only on a stale pending row, since removed, and its clock check passes without it); run 35 FAIL on slack and the recorded power figure | runs 29, 33, 34, 35 |
 
 The power figures come from a gate-level simulation of the final netlists
 with their extracted parasitics (*Babahoyo-HSR power*), with 1.2 mW counted
