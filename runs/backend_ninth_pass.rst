@@ -306,4 +306,7 @@ check-scan-top, check-power and both floorplan checks passed, and every
 bad input failed as it must. check-flat failed: hold -5.3 ps in ``func``
 and -21.4 ps in ``shift`` at FF, setup +0.7 ps, port registers 42.7 ps from
 the mean. ``make handoff EVAL_RUN_NUMBER=34 TOP_RUN_NUMBER=35`` on that
-build passed (every view read back).
+build passed (every view read back). ``signoff run signoff/hsr_top.toml
+--release`` on run 35 gave ``SIGNOFF FAIL hsr_top (not signed off): 26
+passed; failed: slack, clocks, goals, record``: the misses above, with the
+bubbles goal counted as a failure, since a release takes no open item.

@@ -429,7 +429,8 @@ table.
    * - 35
      - ``hsr_top``
      - clean-checkout ``make signoff`` (run 30's flow); routed clean after
-       14 iterations; SIGNOFF FAIL: slack, record; open: goals
+       14 iterations; SIGNOFF FAIL: slack, record; open: goals;
+       with ``--release`` FAIL: slack, clocks, goals, record
      - -1.6
      - -0.002
      - -5.3

@@ -62,7 +62,7 @@ stacks*). The partition RTL is unchanged.
 | Top setup and hold | 0 ps | setup +13.1 ps at SS, hold +2.3 ps at FF, slew and clock slew met (run 35, the clean build of the earlier flow: -1.6 ps and -5.3 ps) | run 33, full sign-off run |
 | Top IR drop, routing, DRC | at most 2%, clean | IR 1.69% on VDD and 1.73% on VSS; routing and deck DRC clean | run 33 |
 | Flat timing across the hierarchy | 0 ps | FAIL: hold met in both modes (+1.7 ps at FF); setup -0.7 ps in func at SS at one endpoint (`prim_valid_reg` into the root clock gate of `u_eval_7`); port registers 60.4 ps from the mean at SS (limit 50) | `make check-flat` on run 33 with run 29's partition |
-| Sign-off at both levels | SIGNOFF PASS | partition PASS (runs 29 and 34, and `--release` on run 34); top run 33: every check passes but the open same-block bubbles goal (its full run failed only on a stale pending row, since removed, and its clock check passes without it); run 35 FAIL on slack and the recorded power figure | runs 29, 33, 34, 35 |
+| Sign-off at both levels | SIGNOFF PASS | partition PASS (runs 29 and 34, and `--release` on run 34); top run 33: every check passes but the open same-block bubbles goal (its full run failed only on a stale pending row, since removed, and its clock check passes without it); run 35 FAIL on slack and the recorded power figure, and FAIL with `--release` | runs 29, 33, 34, 35 |
 
 The power figures come from a gate-level simulation of the final netlists
 with their extracted parasitics (*Babahoyo-HSR power*), with 1.2 mW counted
