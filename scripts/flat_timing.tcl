@@ -340,15 +340,22 @@ proc report_port_registers {group level instances} {
   }
 }
 
-# Find the registers that the top's ports reach, and that reach them
+# Find the top's own registers that its ports reach, and that reach them
+# The scan ports reach the first and last flops of the partitions' chains
+# directly. Those flops are judged with their partition's port registers, as
+# each level's sign-off judges them.
 set instances {}
 foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
-  if {![sta::is_clock $pin]} {
-    lappend instances [get_full_name [$pin instance]]
+  set name [get_full_name [$pin instance]]
+  if {![sta::is_clock $pin] && [partition_of $name] eq ""} {
+    lappend instances $name
   }
 }
 foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-  lappend instances [get_full_name [$pin instance]]
+  set name [get_full_name [$pin instance]]
+  if {[partition_of $name] eq ""} {
+    lappend instances $name
+  }
 }
 report_port_registers top top $instances
 

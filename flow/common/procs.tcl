@@ -112,3 +112,76 @@ proc report_cell_mix {path} {
   puts $channel [format "%-12s %6.1f%%" slvt_share [expr {100.0 * [dict get $counts SLVT] / max(1, [dict get $counts cells])}]]
   close $channel
 }
+
+# Write a timing view's check arcs again, derated, with a slew limit
+# write_timing_model leaves the SDC's derates out of its setup and hold arcs,
+# and it measures them at an ideal transition on every input. The arcs are
+# measured again here from each input's own slack, with no input delay and no
+# uncertainty: setup at the given transition and hold at an ideal one, so that
+# each arc is the pessimistic one. Each data input then gets that transition
+# as its max_transition, which the parent's repair and sign-off hold.
+proc derate_check_arcs {lib clock transition} {
+  set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
+  set_clock_uncertainty -setup 0 [get_clocks $clock]
+  set_clock_uncertainty -hold 0 [get_clocks $clock]
+  set inputs [all_inputs -no_clocks]
+  set_input_delay 0 -clock $clock $inputs
+
+  # Measure setup, then hold, from each input's slack
+  set arcs [dict create]
+  foreach {type check slew} [list setup_rising max $transition hold_rising min 0] {
+    set_input_transition $slew $inputs
+    foreach port $inputs {
+      foreach edge {rise fall} {
+        set slack [get_property $port slack_${check}_$edge]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+        set value [expr {$check eq "max" ? $period - $slack : -$slack}]
+        dict set arcs [get_full_name $port] $type $edge $value
+      }
+    }
+  }
+
+  # Replace the view's values, pin by pin
+  set channel [open $lib]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pin ""
+  set type ""
+  set edge ""
+  set replaced 0
+  set kept 0
+  set change [dict create setup_rising 0.0 hold_rising 0.0]
+  set text {}
+  set limited 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && [dict exists $arcs $pin]} {
+      lappend text $line
+      set line "${indent}max_transition : $transition;"
+      incr limited
+    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+    } elseif {$edge ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head old tail]} {
+      if {[dict exists $arcs $pin $type $edge]} {
+        set value [dict get $arcs $pin $type $edge]
+        dict set change $type [expr {max([dict get $change $type], $value - $old)}]
+        set line "$head[format %.5f $value]$tail"
+        incr replaced
+      } else {
+        incr kept
+      }
+      set edge ""
+    }
+    lappend text $line
+  }
+  if {!$replaced} {
+    error "views: no check arc of $lib was measured again"
+  }
+  set channel [open $lib w]
+  puts -nonewline $channel [join $text \n]
+  close $channel
+  puts [format "views: %d check values derated, %d kept; setup up to %.1f ps and hold up to %.1f ps longer" \
+    $replaced $kept [dict get $change setup_rising] [dict get $change hold_rising]]
+  puts "views: $limited inputs limited to a $transition ps transition, at which setup was measured"
+}

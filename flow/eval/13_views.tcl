@@ -41,4 +41,5 @@ puts "views: wrote $views/hsr_eval_func_$name.sdc"
 
 set lib $views/hsr_eval_$name.lib
 write_timing_model -library_name hsr_eval_$name -cell_name hsr_eval $lib
+derate_check_arcs $lib clk $view_setup_transition
 puts "views: wrote $lib"

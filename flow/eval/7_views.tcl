@@ -20,4 +20,5 @@ estimate_parasitics -placement
 
 set lib $views/hsr_eval_[string tolower $corner].lib
 write_timing_model -library_name hsr_eval_[string tolower $corner] -cell_name hsr_eval $lib
+derate_check_arcs $lib clk $view_setup_transition
 puts "views: wrote $lib"

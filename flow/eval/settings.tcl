@@ -26,6 +26,10 @@ set repair_utilization 75
 # Scan, one chain for each bit of scan_in
 set scan_chain_limit 350
 
+# Timing views
+# Setup arcs are measured at the top's slew limit on the partition's inputs
+set view_setup_transition 150
+
 # Modes
 set func_sdc constraints/hsr_eval_func.sdc
 set shift_sdc constraints/hsr_eval_shift.sdc
