@@ -9,10 +9,13 @@ step, recomputed its budgets, and reported only faults that they could show
 with a failing case. The plan was then fixed, and *Babahoyo-HSR
 specification* is the fixed plan.
 
-The table keeps the twenty-three findings. R14 to R18 came from a second
-reading of the plan, after the first back-end passes, and R19 to R23 from a
-reading of the block span taken from the four sample rows. Each got a directed
-scene, run on the design as it stood and again after the fixes. A serious finding breaks a function or
+The table keeps the thirty-one findings. R14 to R18 came from a second
+reading of the plan, after the first back-end passes, R19 to R23 from a
+reading of the block span taken from the four sample rows, and R24 to R31
+from a reading of the block skip by pairs of blocks, which was not adopted
+either (record *Partition: block skip by pairs of blocks*). Each of R1 to
+R23 got a directed scene, run on the design as it stood and again after the
+fixes. R24 to R31 were not run on the bench. A serious finding breaks a function or
 a target, and a minor one breaks a port contract in a corner case or a figure
 of the plan. The cover is a bench run (named by its plusargs), a flow step or
 a script. The status gives what has been recorded in ``runs/`` so far, and
@@ -307,6 +310,100 @@ the run table there is the current record.
      - ``+test=hazard`` of the attempt (walk scene, partition 0, the edge at
        x = 65)
      - fixed in the attempt. Not adopted
+   * - R24
+     - The block skip does not fit the frozen partition by its own figures:
+       7,138 um2 of cells with scan flops, where the frozen outline
+       (76.194 x 149.580 um) holds at most 6,717 um2 at the 62% starting
+       utilization. A hardened outline cannot grow by ECO, so adopting it
+       means a new freeze of both levels.
+     - serious
+     - Adopt it with a new freeze and full rebuild, find 421 um2 elsewhere
+       in the partition, or record it as not adopted and keep the frozen
+       throughput contract.
+     - ``make eval-place`` of the attempt (die 78.516 x 153.900 um)
+     - not adopted, run 40
+   * - R25
+     - At most one idle issue cycle between primitives on one block is not
+       met in general, by the frozen design or by the pairs. The triangle
+       (361,53), (367,25), (383,45) in 1/16 pixel covers samples only in
+       block 11 of pixel row 2, but block 11 passes the per-edge test in
+       rows 0, 1 and 3 as well, so each record takes 4 cycles for one
+       covered block (3 idle cycles). In a model of the sample test written
+       for the review, not the reference model, more than one idle cycle a
+       record came for 20.0% of random well-shaped triangles on the frozen
+       design, 11.9% with pairs inside a row, and 0.5% with pairs taken
+       across rows. The hazard and corner scenes hold no such primitive.
+     - serious
+     - Pair blocks in walk order across the open rows, and state in the
+       specification the cases that remain.
+     - a group of this triangle, and of one-block triangles that pass in
+       two to four rows, in ``+test=hazard``
+     - open. Not run on the bench, and the frozen design keeps it
+   * - R26
+     - A span that starts at an odd column and runs to the tile's right edge
+       ends with the pair (15, 16). Its second block lies outside the tile,
+       its address wraps to the next row, and its edge values can need more
+       than 25 bits. The plan does not say that the block register's flag
+       for a second block qualifies that block's cover.
+     - minor
+     - AND the second block's cover with the flag before any choice, hold
+       or ``stat_block`` pulse.
+     - a scene with a primitive wider than the tile whose row spans start
+       at an odd column
+     - not adopted, run 40
+   * - R27
+     - The flop that tells which block of a held pair comes next is not
+       named under resets. If it keeps its value through a reset in the
+       first cycle of a held pair, the next pair with both blocks covered
+       loses its first block. The plan does not say that a ``tile_end``
+       marker waits behind a held pair.
+     - minor
+     - Reset the flop, or clear it on every load of the block register,
+       and let the marker leave the walker only when no pair is held.
+     - ``+test=reset_core`` with the reset edge in a held cycle, and a
+       ``tile_end`` right after a record whose last pair is both covered
+     - not adopted, run 40
+   * - R28
+     - The walker's clock-gate enables come from the edge stage's sign
+       tests in the same cycle, against the plan's rule of registered
+       enables, and the 450 ps and 750 ps estimates leave out the gate's
+       setup, its early clock and the stall fan-out.
+     - minor
+     - Budget the exception at the gate pins and list every endpoint of the
+       hold signal.
+     - timing reports after the clock tree through the hold net (run 40:
+       about 990 ps at placement, -36 to -41 ps of hold paths at global
+       route)
+     - not adopted, run 40
+   * - R29
+     - The cost breakdown does not add up (24 tests at 11.3 um2 are 271 um2,
+       and 28 cells would be left for two 42-bit depth adders), and the
+       block register's ``zx`` must be the slope scaled by ``2^zexp``.
+     - minor
+     - Take the breakdown from each unit's synthesis report and name the
+       scaled slope.
+     - the per-unit synthesis report, and the ``steep`` scene of
+       ``+test=directed``
+     - not adopted, run 40
+   * - R30
+     - The throughput contract's "exactly one cycle for each block of a
+       pair that covers a sample" can be read as two cycles for a pair with
+       one covered block.
+     - minor
+     - Say one cycle for each covered block of a pair, and one for a pair
+       with none.
+     - the text against the reference model's cycle count
+     - not adopted, run 40
+   * - R31
+     - The Verification section is unchanged, so no run fails on the new
+       cycle contract: the corner scene is judged by the goal only, and a
+       walker that steps one block a cycle passes.
+     - minor
+     - Count cycles by pairs in the reference model, check the hazard and
+       corner runs against it, and add the scenes of R25 to R27.
+     - the mutant run of ``hsr_eval`` with those scenes
+     - not adopted, run 40. The committed bench's walk counts fail the
+       pairs (record *Partition: block skip by pairs of blocks*)
 
 The review also recomputed the following and found them sound: the record
 fields add to 256 bits, edge values fit in 25 bits, the depth and tag words

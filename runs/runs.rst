@@ -439,3 +439,26 @@ table.
      - 104144
      - 638b3ad
      - *Ninth back-end pass: flat hold at the partition inputs, and a clean build*
+   * - 38
+     - ``hsr_top``
+     - global route on run 29's partition with derated views (not routed)
+     - +16.5
+     - 0
+     - +6.2 (FF)
+     - 0
+     - not run
+     - 104169
+     - 9d7bc05
+     - *Tenth back-end pass: partition views against flat timing, and the release build*
+   * - 40
+     - ``hsr_eval``
+     - block skip by pairs of blocks, global route in a die of 12,084 um2
+       (not adopted)
+     - -95.9
+     - -7.97
+     - -10.0 (FF)
+     - 0
+     - not run
+     - 8312
+     - 519c9ae (branch ``block-skip``)
+     - *Partition: block skip by pairs of blocks*
