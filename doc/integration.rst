@@ -149,9 +149,12 @@ register that drives their read enables. Since the branches carry
 repeaters (run 28), the tree stage leaves a lead of 40.9 ps at SS, the
 routed macro clock pins come 11 ps later than global route estimated, and
 every macro input meets hold in sign-off. With repeaters from the clock
-port to the branch roots as well (run 33), the repair stage leaves 68.5 ps
-at FF and 96.6 ps at SS, and the extracted macro clock pins lead the
-drain's entry registers by 43 ps at FF. The partition's budgets for the macros' read data take the lead
+port to the branch roots as well (runs 33 and 37), the repair stage leaves
+68.5 ps at FF and 96.6 ps at SS. The extracted macro clock pins led the
+drain's entry registers by 43 ps at FF in run 33 and by 33 ps in run 37,
+which came from the same global route: the detailed route of the macro
+branch differs between runs by 10 ps, and run 37 missed hold at two tag
+macros' read enables by 9.6 ps. The partition's budgets for the macros' read data take the lead
 as one window at every corner: the data arrives 70.5 to 172.8 ps after the
 partition's mean clock arrival. You see the lead only as part of the
 engine's timing.
@@ -308,13 +311,13 @@ top's drop to the partition strap plus the partition's own drop from it.
      - 2% (14 mV at TT)
      - the bumps to the partition straps and macro pins, with 1.2 mW for
        each macro
-     - 1.69% at ``VDD`` and 1.73% at ``VSS`` with the 40 um array and the
-       seven-row via stacks (run 33; run 28 read 1.66% and 1.35%). Run 12
+     - 1.82% at ``VDD`` and 1.73% at ``VSS`` with the 40 um array and the
+       seven-row via stacks (run 37; run 33 read 1.69% and 1.73%). Run 12
        read 2.04% at ``VDD`` with 50 um bumps.
    * - ``hsr_eval``
      - 1% (7 mV at TT)
      - the partition's M5 straps
-     - 0.25% at ``VDD``, 0.28% at ``VSS`` (run 29)
+     - 0.25% at ``VDD``, 0.28% at ``VSS`` (run 36, as run 29)
 
 A drop ahead of the bumps is outside this budget.
 
@@ -328,7 +331,7 @@ call it:
 
 .. code-block:: sh
 
-   make handoff EVAL_RUN_NUMBER=22 TOP_RUN_NUMBER=25
+   make handoff EVAL_RUN_NUMBER=36 TOP_RUN_NUMBER=37
 
 The views go to ``build/handoff/hsr_eval/`` and ``build/handoff/hsr_top/``
 (``HANDOFF_OUT`` moves them). ``manifest.rst`` and ``manifest.csv`` beside
@@ -362,6 +365,16 @@ read-back fails. None of the views is committed.
        Several corners in one session would give the fast view the slow
        clock-to-output, which hides hold at the next level up. Each view
        also lists ``VDD`` and ``VSS`` as plain input pins without load.
+       The setup and hold arcs are scalar. ``write_timing_model`` measures
+       them at an ideal transition on each input and leaves the SDC's 5%
+       derates out of them. In the partition's views of this build its
+       setup arcs at SS are therefore 33 to 60 ps and its hold arcs 15 to
+       26 ps shorter than its own cells need (measured on run 29, whose
+       netlist run 36 repeats), and the top's views share the method.
+       From commit 9d7bc05 the flow measures the partition's arcs again
+       from each input's derated slack, setup at a 150 ps input transition
+       and hold at an ideal one, and gives each data input a
+       ``max_transition`` of 150 ps, which the top then holds at the pins.
    * - gate-level netlist
      - Written by OpenROAD from the final database, without fill and tap
        cells. The macros and, in the top, the partitions are instances of
@@ -416,9 +429,10 @@ and the whole engine. Sign-off counts 1.2 mW for each of the 40 macros
 Open items
 ----------
 
-The partition is signed off (runs 29 and 34). The design as a whole is not: the
-misses below stand in the sign-off pending list and the run table, as of
-the runs named in each row.
+The views of this release come from runs 36 and 37, one ``make signoff``
+from a clean checkout of commit 93a1a9a. The partition is signed off (run
+36, also with ``--release``). The design as a whole is not: the misses below
+stand in the sign-off pending list and the run table.
 
 .. list-table::
    :header-rows: 1
@@ -426,19 +440,25 @@ the runs named in each row.
    * - Item
      - Figure
      - Run
+   * - hold at the tag macros' read enables
+     - -9.6 ps at FF in both modes, 4 endpoints, from the spread of the
+       macro clock branch between detailed routes (run 33 met it with
+       +2.3 ps)
+     - 37
    * - same-block bubbles in the corner scene
-     - 2 against at most 1, in ``+test=corner``
-     - RTL
+     - 2 against at most 1, in ``+test=corner``, after three attempts;
+       triangles outside the bench give 3 (*Design review*, R25)
+     - RTL, 40
    * - flat timing across the hierarchy
-     - hold met in both modes (+1.7 ps at FF); setup -0.7 ps in ``func`` at
-       SS at one endpoint, ``prim_valid_reg`` into the root clock gate of
-       ``u_eval_7``; the top's port registers 60.4 ps from their mean at SS
-       against 50 ps
-     - 33 with 29
-   * - the clean-checkout top of commit 638b3ad
-     - setup -1.6 ps at SS (``rec_valid``), hold -5.3 ps at FF into the tag
-       macros' read enables; closed by commit 7da586e in run 33
-     - 35
+     - hold -9.6 ps at FF at the same endpoints, setup met (+10.7 ps); the
+       port-register window read 71.9 ps by a count that commit 9d7bc05
+       corrects (42.0 ps on run 33, limit 50)
+     - 37 with 36
+   * - the partition's timing views
+     - setup arcs 33 to 60 ps and hold arcs 15 to 26 ps shorter at SS than
+       the partition's cells need (see Hand-off views); corrected in the
+       flow from commit 9d7bc05, not in these views
+     - 36
 
 Until the README says that both levels sign off, treat every view as
 preliminary.

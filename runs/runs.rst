@@ -439,6 +439,31 @@ table.
      - 104144
      - 638b3ad
      - *Ninth back-end pass: flat hold at the partition inputs, and a clean build*
+   * - 36
+     - ``hsr_eval``
+     - clean-checkout ``make signoff``, identical to run 29; SIGNOFF PASS,
+       and PASS with ``--release``
+     - +10.7
+     - 0
+     - +6.1
+     - 0
+     - 0 (router and deck)
+     - 7842.7
+     - 93a1a9a
+     - *Tenth back-end pass: partition views against flat timing, and the release build*
+   * - 37
+     - ``hsr_top``
+     - clean-checkout ``make signoff`` (run 33's flow); routed clean after 8
+       iterations; SIGNOFF FAIL: slack (hold); open: goals; with
+       ``--release`` FAIL: slack, goals
+     - +16.4
+     - 0
+     - -9.6 (FF)
+     - 0
+     - 0 (router and deck)
+     - 104089
+     - 93a1a9a
+     - *Tenth back-end pass: partition views against flat timing, and the release build*
    * - 38
      - ``hsr_top``
      - global route on run 29's partition with derated views (not routed)
@@ -449,6 +474,18 @@ table.
      - not run
      - 104169
      - 9d7bc05
+     - *Tenth back-end pass: partition views against flat timing, and the release build*
+   * - 39
+     - ``hsr_eval``
+     - input budget 400 ps, global route; detailed route killed for memory
+       (not kept)
+     - -33.0
+     - -1.988
+     - +4.7
+     - 0
+     - not run
+     - 7892
+     - 9d7bc05 with the budget changed (not committed)
      - *Tenth back-end pass: partition views against flat timing, and the release build*
    * - 40
      - ``hsr_eval``

@@ -9,25 +9,26 @@ of the tile sends the tags to the pixel scheduler as 256-bit beats. It is
 built on ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with configuration and
 status behind AXI4-Lite at 500 MHz.
 
-<img src="runs/hsr_top_routed.png" width="110" alt="hsr_top routed (run 33): partitions west and east, the macro spine and the centre strip">
+<img src="runs/hsr_top_routed.png" width="110" alt="hsr_top routed (run 37): partitions west and east, the macro spine and the centre strip">
 
-The partition is signed off: run 29 (commit 3a732bd) gives SIGNOFF PASS
-with +10.7 ps of setup at SS and +6.1 ps of hold, and run 34, built by one
-`make signoff` from a clean checkout of commit 638b3ad, gave the same
-netlist and SIGNOFF PASS again. The design as a whole is not signed off.
-The latest top, run 33 (commit 7da586e, on the signed-off partition), routes
-clean and meets setup (+13.1 ps at SS), hold (+2.3 ps at FF), slew, clock
-slew, DRC, LVS and the 2% IR drop (1.69% on VDD, 1.73% on VSS) in its
-sign-off run, now that the clock wires from the port to the branch roots carry
-repeaters and a far clock gate hangs on a near leaf. Its sign-off stays open
-on the same-block bubbles (2 in the corner scene, a goal of at most 1), and
-flat timing across the hierarchy still misses by -0.7 ps of setup at one
-partition clock-gate enable, with the top's port registers 60.4 ps from
-their mean at SS against 50. The clean-checkout top of commit 638b3ad
-(run 35) failed sign-off on timing (setup -1.6 ps, hold -5.3 ps), which
-run 33's flow closes. Details are in the record *Ninth back-end pass: flat
-hold at the partition inputs, and a clean build*; every open item stands in
-`signoff/pending`.
+The partition is signed off: run 36, built by one `make signoff` from a
+clean checkout of commit 93a1a9a, gives SIGNOFF PASS with +10.7 ps of setup
+at SS and +6.1 ps of hold, and `signoff run --release` passes on it too; its
+netlist is run 29's to the byte. The design as a whole is not signed off.
+The top of that build, run 37, routes clean and passes DRC, LVS, the 2% IR
+drop, slew, clock slew and every other check of its sign-off run except
+hold: -9.6 ps at FF into the read enables of two tag macros, because the
+extracted route clocked the macros 10 ps later than run 33's route of the
+same global route had. It also stays open on the same-block bubbles (2 in
+the corner scene against a goal of at most 1), which three different
+attempts have not closed (record *Partition: block skip by pairs of
+blocks*). Run 33 (commit 7da586e) met hold with that flow (+2.3 ps). Flat
+timing across the hierarchy found that the partition's timing views left
+the derates and the input slew out of their setup and hold arcs, 33 to 60 ps
+of setup at SS; from commit 9d7bc05 the views carry both, and the top's
+inputs to the partition are limited to 150 ps of slew. Details are in the
+record *Tenth back-end pass: partition views against flat timing, and the
+release build*; every open item stands in `signoff/pending`.
 
 The RTL is frozen at commit f724a44, the RTL of runs 11 and 12. The die outline that the plan's utilization gives is
 220.860 x 623.430 um (137,691 um2) for the top and 76.194 x 149.580 um for
@@ -43,26 +44,26 @@ stacks*). The partition RTL is unchanged.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Sustained rate | at least 63.5 samples a cycle | 64.0 | bench `+test=sustained` on RTL; the routed partition passes sign-off gate-level simulation |
-| Same-block bubbles | at most 1 | 2 in the corner scene, 0 in the hazard scene | bench `+test=hazard` and `+test=corner` |
+| Same-block bubbles | at most 1 | FAIL: 2 in the corner scene, 0 in the hazard scene, after three attempts (the last, block skip by pairs, gave 1 but did not fit the outline); triangles outside the bench give 3 (*Design review*, R25) | bench `+test=hazard` and `+test=corner`; run 40 |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition and top pass their bars (runs 29 and 28); the 6 survivors of the earlier draws change no engine output, with the reasoning in *Babahoyo-HSR specification*, Verification | sign-off `mutants` on RTL |
 | Line and branch coverage | at least 90% | 100% at both levels | sign-off `coverage` on RTL |
 | Control outputs known after reset | none unknown | none unknown in 967 cycles | `make check-xprop` on RTL |
-| Partition setup slack at SS, 5% OCV | 0 ps | +10.7 ps after the threshold-voltage swap (-9.3 ps routed before it) | run 29, full sign-off run |
-| Partition hold | 0 ps | +6.1 ps, with 10 RVT cells on hold paths | run 29 |
+| Partition setup slack at SS, 5% OCV | 0 ps | +10.7 ps after the threshold-voltage swap (-9.3 ps routed before it) | run 36 (as run 29), full sign-off run |
+| Partition hold | 0 ps | +6.1 ps, with 10 RVT cells on hold paths | run 36 (as run 29) |
 | Partition port-register clock window, clock slew | 50 ps from the mean, 60 ps at TT | met | run 29 |
 | Partition outline | about 2:1 at 62% | 76.2 x 149.6 um, 62.3% at the floorplan, 69% after repair | run 11 |
 | Partition DRC, LVS, equivalence, IR drop, slew | clean, IR at most 1%, slew at most 320 ps | pass, slew met after 740 scan flops and 8 slow-net drivers were sized up | run 29 |
 | Scan chains | at most 350 flops | partition 22 chains, longest 326, all 22 shift (run 29); top chains shifted through the hierarchy (run 28 with run 29) | `make check-scan`, `make check-scan-top` |
 | SLVT share | at most 28% | partition 7.5% (run 29, with 10 RVT cells); `make check-vt` passes on run 28 with run 29 | `make check-vt` |
 | Flops behind clock gates | at least 92% | `make check-gating` passes on run 28 with run 29 | `make check-gating` |
-| Idle power at TT | at most 15% of full load | 3.5% (estimate, gate-level simulation of the final netlists) | runs 34 and 35 (clean `make signoff`), `make check-power` |
-| Partial-load power at TT | at most 45% of full load | 24.9% (estimate, as above) | runs 34 and 35, `make check-power` |
+| Idle power at TT | at most 15% of full load | 3.5% (estimate, gate-level simulation of the final netlists) | runs 36 and 37 (clean `make signoff`), `make check-power` |
+| Partial-load power at TT | at most 45% of full load | 24.9% (estimate, as above) | runs 36 and 37, `make check-power` |
 | Top channels | at most 10 um | 9.99 um to the spine, 8.10 um between partitions | run 12 |
-| Macro clock lead at FF | about 60 ps | 68.5 ps at FF and 96.6 ps at SS after the repair stage; extracted, the macros are clocked 43 ps ahead of the drain's entry registers at FF | run 33 |
-| Top setup and hold | 0 ps | setup +13.1 ps at SS, hold +2.3 ps at FF, slew and clock slew met (run 35, the clean build of the earlier flow: -1.6 ps and -5.3 ps) | run 33, full sign-off run |
-| Top IR drop, routing, DRC | at most 2%, clean | IR 1.69% on VDD and 1.73% on VSS; routing and deck DRC clean | run 33 |
-| Flat timing across the hierarchy | 0 ps | FAIL: hold met in both modes (+1.7 ps at FF); setup -0.7 ps in func at SS at one endpoint (`prim_valid_reg` into the root clock gate of `u_eval_7`); port registers 60.4 ps from the mean at SS (limit 50) | `make check-flat` on run 33 with run 29's partition |
-| Sign-off at both levels | SIGNOFF PASS | partition PASS (runs 29 and 34, and `--release` on run 34); top run 33: every check passes but the open same-block bubbles goal (its full run failed only on a stale pending row, since removed, and its clock check passes without it); run 35 FAIL on slack and the recorded power figure, and FAIL with `--release` | runs 29, 33, 34, 35 |
+| Macro clock lead at FF | about 60 ps | 68.5 ps at FF and 96.6 ps at SS after the repair stage; extracted, the macros are clocked 33 ps ahead of the drain's entry registers at FF (run 33: 43 ps) | run 37 |
+| Top setup and hold | 0 ps | FAIL: setup +16.4 ps at SS, hold -9.6 ps at FF at two tag macros' read enables; slew and clock slew met. Run 33, the same flow, met both (+13.1 ps, +2.3 ps) | run 37 (clean `make signoff`), full sign-off run |
+| Top IR drop, routing, DRC | at most 2%, clean | IR 1.82% on VDD and 1.73% on VSS; routing and deck DRC clean | run 37 |
+| Flat timing across the hierarchy | 0 ps | FAIL: setup met (+10.7 ps), hold -9.6 ps at FF in both modes at the tag macros' read enables, as sign-off; the port-register window read 71.9 ps by a count that took partition scan flops among the top's registers (42.0 ps with the corrected count on run 33, limit 50) | `make check-flat` on run 37 with run 36 |
+| Sign-off at both levels | SIGNOFF PASS | partition PASS, and PASS with `--release` (run 36); top FAIL on hold, open on the same-block bubbles, and FAIL with `--release` (slack, goals) (run 37) | runs 36 and 37, one clean `make signoff` of commit 93a1a9a |
 
 The power figures come from a gate-level simulation of the final netlists
 with their extracted parasitics (*Babahoyo-HSR power*), with 1.2 mW counted
