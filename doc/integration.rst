@@ -152,10 +152,10 @@ every macro input meets hold in sign-off. With repeaters from the clock
 port to the branch roots as well (runs 33 and 37), the repair stage leaves
 68.5 ps at FF and 96.6 ps at SS. The extracted macro clock pins led the
 drain's entry registers by 43 ps at FF in run 33 and by 33 ps in run 37,
-which came from the same global route: the detailed route of the macro
-branch differs between runs by 10 ps, and run 37 missed hold at two tag
-macros' read enables by 9.6 ps. The partition's budgets for the macros' read data take the lead
-as one window at every corner: the data arrives 70.5 to 172.8 ps after the
+whose global route estimated the same arrivals. The detailed route of the
+macro branch differed between the runs by 10 ps, and run 37 missed hold at
+two tag macros' read enables by 9.6 ps. The partition's budgets for the
+macros' read data take the lead as one window at every corner: the data arrives 70.5 to 172.8 ps after the
 partition's mean clock arrival. You see the lead only as part of the
 engine's timing.
 

@@ -112,8 +112,16 @@ Repair after the tree reported that it could not reach its margin on
 +12.3 ps): the broadcast is wire-bound, six buffers over the spine. The next
 paths stood at +19 ps (``tag_ready``). The repair at global route then
 brought the worst path to +16.5 ps (``eval_rst_n_reg`` into ``u_eval_4``),
-and hold to +6.2 ps, 8 ps less than run 33 with the longer hold arcs. Run 38
-was not routed.
+and hold to +6.2 ps, 8 ps less than run 33 with the longer hold arcs.
+
+Run 38 was then routed beside the release build (04:12 to 05:12): clean
+after 9 iterations (markers 9461 2297 1462 84 20 19 19 11 0). Its finish
+read setup +21.4 ps at SS, now on ``prim_valid_reg`` into ``u_eval_7`` as
+the derated views time it, and hold -9.7 ps at FF, on the same tag macro
+read enables as run 37 (four endpoints, -9.7 to -5.0 ps). Its macro branch
+grew 29 ps from global route to the extracted route at FF (322.2 to
+351.5 ps), against 11 ps for the drain's registers. No partition pin missed
+hold. Run 38 got no sign-off run and no flat timing.
 
 The partition's input budget (run 39, not kept)
 -----------------------------------------------
@@ -212,8 +220,8 @@ was clean after 8 iterations and 2,657 s (markers 9311 2340 1540 140 6 4 4
 0). The finish read setup +17.1 ps at SS and hold -9.6 ps at FF, from
 ``u_store_1.trd_en_reg`` into the read enable of ``u_store_1.u_tag_1``
 (and -7.6 ps into ``u_store_5.u_tag_1``). The extracted route clocked the
-macros 10 ps later at FF than run 33's did, from the same global route,
-while the drain's registers came within 0.1 ps:
+macros 10 ps later at FF than run 33's did, from global-route estimates that
+matched run 33's to 0.3 ps, while the drain's registers came within 0.1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -279,10 +287,12 @@ Open after this pass
 
 * Top: hold at the tag macros' read enables after detailed routing
   (-9.6 ps in run 37), from the spread of the macro clock branch between
-  routes. A hold margin at the macro inputs that covers 25 ps of branch
-  growth, or a hold repair on the routed database, is the next step.
-* Top: a build on the derated views (run 38) has not been routed; its
-  hold at global route is 8 ps below run 33's with the longer hold arcs.
+  routes (the macro branch grew 15, 25 and 29 ps after routing in runs
+  33, 37 and 38). A hold margin at the macro inputs that covers about
+  30 ps of branch growth, or a hold repair on the routed database, is the
+  next step.
+* Top: the build on the derated views (run 38) routed with setup +21.4 ps
+  and the same macro hold miss (-9.7 ps); it had no sign-off run.
 * The same-block bubbles: 2 in the corner scene after three attempts, and
   triangles outside the bench with 3 (*Design review*, R25).
 * Not run in this pass: flat timing of run 37 with the corrected window

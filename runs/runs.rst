@@ -466,12 +466,13 @@ table.
      - *Tenth back-end pass: partition views against flat timing, and the release build*
    * - 38
      - ``hsr_top``
-     - global route on run 29's partition with derated views (not routed)
-     - +16.5
+     - finish on run 29's partition with derated views, routed clean after
+       9 iterations (no sign-off run)
+     - +21.4
      - 0
-     - +6.2 (FF)
+     - -9.7 (FF)
      - 0
-     - not run
+     - 0 (router)
      - 104169
      - 9d7bc05
      - *Tenth back-end pass: partition views against flat timing, and the release build*

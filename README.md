@@ -18,15 +18,17 @@ netlist is run 29's to the byte. The design as a whole is not signed off.
 The top of that build, run 37, routes clean and passes DRC, LVS, the 2% IR
 drop, slew, clock slew and every other check of its sign-off run except
 hold: -9.6 ps at FF into the read enables of two tag macros, because the
-extracted route clocked the macros 10 ps later than run 33's route of the
-same global route had. It also stays open on the same-block bubbles (2 in
+extracted route clocked the macros 10 ps later than run 33's had, from a
+global route of the same flow whose clock estimates matched run 33's. It also stays open on the same-block bubbles (2 in
 the corner scene against a goal of at most 1), which three different
 attempts have not closed (record *Partition: block skip by pairs of
 blocks*). Run 33 (commit 7da586e) met hold with that flow (+2.3 ps). Flat
 timing across the hierarchy found that the partition's timing views left
 the derates and the input slew out of their setup and hold arcs, 33 to 60 ps
 of setup at SS; from commit 9d7bc05 the views carry both, and the top's
-inputs to the partition are limited to 150 ps of slew. Details are in the
+inputs to the partition are limited to 150 ps of slew. A top built on such
+views (run 38) routed with +21.4 ps of setup and the same hold miss at the
+tag macros (-9.7 ps). Details are in the
 record *Tenth back-end pass: partition views against flat timing, and the
 release build*; every open item stands in `signoff/pending`.
 
