@@ -43,7 +43,7 @@ repair_design -slew_margin $slew_margin
 # Repair setup at SS and hold at both corners on global-route parasitics
 puts "grt: repair_timing"
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold_macro_allowance $route_hold_margin $macro_route_hold_allowance
 report_clock_arrivals repaired $arrivals
 
 # Hold the clock tree in place while the repair cells are legalized

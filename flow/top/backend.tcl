@@ -33,6 +33,14 @@ set tree_setup_margin 20
 set tree_hold_margin 20
 set route_setup_margin 10
 set route_hold_margin 15
+# Hold allowance at the macro clock pins, on top of the repair margin at
+# global route. Global route estimated the macro clock branch's nets at about
+# 60% less capacitance than the extracted route gave (run 38: 16.6 against
+# 25.3 fF on the macro root, 7.7 against 12.8 fF on each trunk repeater), so
+# the branch reached the tag macros 38 ps later at FF once routed, and their
+# read enables lost 46 ps of hold between the two (+36.7 to -9.7 ps). The
+# register tree's nets changed little.
+set macro_route_hold_allowance 45
 set slew_margin 25
 
 # Read the partition's earliest and latest register latency from its view
@@ -243,6 +251,36 @@ proc report_clock_branches {stage path} {
     }
   }
   close $channel
+}
+
+# Hold uncertainty that the top's constraints give every clock
+proc constraint_hold_uncertainty {} {
+  set channel [open $::top_sdc]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]$} $text -> value]} {
+    error "grt: no hold uncertainty for all clocks in $::top_sdc"
+  }
+  return $value
+}
+
+# Repair hold with a wider margin at the macro inputs
+# A clock uncertainty on a pin replaces the clock's own at the registers behind
+# it, so the macro clock pins get the constraints' hold uncertainty plus the
+# allowance while repair runs, and the clock's own again after it.
+proc repair_hold_macro_allowance {margin allowance} {
+  set macros [get_cells -filter "ref_name == $::macro_cell" *]
+  set pins [get_pins -of_objects $macros -filter "name == [join $::macro_clock_pins { || name == }]"]
+  set expected [expr {[llength $macros] * [llength $::macro_clock_pins]}]
+  if {[llength $macros] == 0 || [llength $pins] != $expected} {
+    error "grt: found [llength $pins] macro clock pins on [llength $macros] macros, expected $expected"
+  }
+  set uncertainty [constraint_hold_uncertainty]
+  set_clock_uncertainty -hold [expr {$uncertainty + $allowance}] $pins
+  puts [format "grt: hold uncertainty %.1f ps at %d macro clock pins, %.1f ps elsewhere" \
+    [expr {$uncertainty + $allowance}] [llength $pins] $uncertainty]
+  repair_timing -hold -hold_margin $margin
+  unset_clock_uncertainty -hold $pins
 }
 
 # Keep repair off the nets into heavy partition inputs
