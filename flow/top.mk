@@ -120,11 +120,12 @@ $(TOP_OUT)/11_eco.odb: $(TOP_OUT)/11_eco.hash
 	@$(RUN) top-eco $(TOP_LOGS)/11_eco.log env $(TOP_ENV) $(OPENROAD) flow/top/11_eco.tcl
 
 # Final database, netlist, parasitics, abstract and constraints
-# TOP_ECO=1 puts the repair round between the route and the finish. Its
-# route has not converged on the top (run 25: 596 markers after the first
-# iteration for 422 changed nets), so the top finishes from the routed
-# database by default.
-TOP_ECO ?= 0
+# The repair round runs between the route and the finish (TOP_ECO=0 leaves
+# it out). Run 43 missed hold by 8.4 ps at the partitions' scan inputs after
+# routing; the round on its routed database inserted 96 hold buffers, routed
+# them clean in 26 minutes and met hold (run 44). Where the routed top meets
+# setup and hold, the round only routes away any marker left by the route.
+TOP_ECO ?= 1
 TOP_FINAL_SOURCE := $(if $(filter 0,$(TOP_ECO)),10_route,11_eco)
 
 $(TOP_OUT)/12_final.hash: $(TOP_OUT)/$(TOP_FINAL_SOURCE).odb FORCE
