@@ -500,3 +500,51 @@ table.
      - 8312
      - 519c9ae (branch ``block-skip``)
      - *Partition: block skip by pairs of blocks*
+   * - 41
+     - ``hsr_top``
+     - run 38's tree with the macro hold allowance at global route, routed
+       clean after 8 iterations and finished (no sign-off run)
+     - +30.6
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 0 (router)
+     - 104191
+     - 9d7bc05 with the global-route stage of d2297b6
+     - *Eleventh back-end pass: hold at the macro inputs, and the release build*
+   * - 42
+     - ``hsr_eval``
+     - clean-checkout ``make signoff``, identical to run 29; SIGNOFF PASS
+     - +10.7
+     - 0
+     - +6.1
+     - 0
+     - 0 (router and deck)
+     - 7842.7
+     - d2297b6
+     - *Eleventh back-end pass: hold at the macro inputs, and the release build*
+   * - 43
+     - ``hsr_top``
+     - clean-checkout ``make signoff``; SIGNOFF FAIL (slack: hold at the
+       partitions' scan inputs; record), open on the bubbles goal
+     - +37.1
+     - 0
+     - -8.4 (FF)
+     - 0
+     - 0 (router and deck)
+     - 104190
+     - d2297b6
+     - *Eleventh back-end pass: hold at the macro inputs, and the release build*
+   * - 44
+     - ``hsr_top``
+     - run 43 through the routed-database repair round (96 hold buffers,
+       routed clean) and finished; sign-off passes every check but the
+       open bubbles goal over three runs (record)
+     - +36.8
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 (router and deck)
+     - 104197
+     - d2297b6, with the round that 5b45e65 makes the default
+     - *Eleventh back-end pass: hold at the macro inputs, and the release build*

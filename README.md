@@ -11,26 +11,28 @@ status behind AXI4-Lite at 500 MHz.
 
 <img src="runs/hsr_top_routed.png" width="110" alt="hsr_top routed (run 37): partitions west and east, the macro spine and the centre strip">
 
-The partition is signed off: run 36, built by one `make signoff` from a
-clean checkout of commit 93a1a9a, gives SIGNOFF PASS with +10.7 ps of setup
-at SS and +6.1 ps of hold, and `signoff run --release` passes on it too; its
-netlist is run 29's to the byte. The design as a whole is not signed off.
-The top of that build, run 37, routes clean and passes DRC, LVS, the 2% IR
-drop, slew, clock slew and every other check of its sign-off run except
-hold: -9.6 ps at FF into the read enables of two tag macros, because the
-extracted route clocked the macros 10 ps later than run 33's had, from a
-global route of the same flow whose clock estimates matched run 33's. It also stays open on the same-block bubbles (2 in
-the corner scene against a goal of at most 1), which three different
-attempts have not closed (record *Partition: block skip by pairs of
-blocks*). Run 33 (commit 7da586e) met hold with that flow (+2.3 ps). Flat
-timing across the hierarchy found that the partition's timing views left
-the derates and the input slew out of their setup and hold arcs, 33 to 60 ps
-of setup at SS; from commit 9d7bc05 the views carry both, and the top's
-inputs to the partition are limited to 150 ps of slew. A top built on such
-views (run 38) routed with +21.4 ps of setup and the same hold miss at the
-tag macros (-9.7 ps). Details are in the
-record *Tenth back-end pass: partition views against flat timing, and the
-release build*; every open item stands in `signoff/pending`.
+The partition is signed off: run 42, built by one `make signoff` from a
+clean checkout of commit d2297b6, gives SIGNOFF PASS with +10.7 ps of setup
+at SS and +6.1 ps of hold; its netlist is run 29's to the byte. The design
+as a whole is not signed off. The top of that build, run 43, routes clean
+and passes DRC, LVS, levels, the 2% IR drop, slew, clock slew and every
+other check of its sign-off run except two: hold, -8.4 ps at FF from the
+top's scan inputs into the scan inputs of two partitions, and the record of
+its setup figure. It also stays open on the same-block bubbles (2 in the
+corner scene against a goal of at most 1), which three different attempts
+have not closed (record *Partition: block skip by pairs of blocks*). The
+tag macros' hold miss of runs 37 and 38 is closed there: the macro clock
+branch's routed wires carry about 60% more capacitance than global route
+estimates, and global route now repairs the macro inputs with a 45 ps
+allowance for it (worst macro input +10.8 ps in run 43, -9.6 ps in run 37).
+The top's repair round on the routed database took run 43 to +36.8 ps of
+setup and +6.4 ps of hold in sign-off's slack check (run 44, 96 hold
+buffers, routed clean), and from commit 5b45e65 the round is part of the
+top's flow. Over three sign-off runs in a scratch clone, run 44 passes
+every check but the open bubbles goal; it is not a clean build. No clean
+`make signoff` has run on the flow of commit 5b45e65 yet. Details are in the record *Eleventh back-end pass: hold at the macro
+inputs, and the release build*; every open item stands in
+`signoff/pending`.
 
 The RTL is frozen at commit f724a44, the RTL of runs 11 and 12. The die outline that the plan's utilization gives is
 220.860 x 623.430 um (137,691 um2) for the top and 76.194 x 149.580 um for
@@ -50,22 +52,22 @@ stacks*). The partition RTL is unchanged.
 | Mutants caught | 85% of 30, 70% of 20 in control | partition and top pass their bars (runs 29 and 28); the 6 survivors of the earlier draws change no engine output, with the reasoning in *Babahoyo-HSR specification*, Verification | sign-off `mutants` on RTL |
 | Line and branch coverage | at least 90% | 100% at both levels | sign-off `coverage` on RTL |
 | Control outputs known after reset | none unknown | none unknown in 967 cycles | `make check-xprop` on RTL |
-| Partition setup slack at SS, 5% OCV | 0 ps | +10.7 ps after the threshold-voltage swap (-9.3 ps routed before it) | run 36 (as run 29), full sign-off run |
-| Partition hold | 0 ps | +6.1 ps, with 10 RVT cells on hold paths | run 36 (as run 29) |
+| Partition setup slack at SS, 5% OCV | 0 ps | +10.7 ps after the threshold-voltage swap (-9.3 ps routed before it) | run 42 (as runs 29 and 36), full sign-off run |
+| Partition hold | 0 ps | +6.1 ps, with 10 RVT cells on hold paths | run 42 (as runs 29 and 36) |
 | Partition port-register clock window, clock slew | 50 ps from the mean, 60 ps at TT | met | run 29 |
 | Partition outline | about 2:1 at 62% | 76.2 x 149.6 um, 62.3% at the floorplan, 69% after repair | run 11 |
 | Partition DRC, LVS, equivalence, IR drop, slew | clean, IR at most 1%, slew at most 320 ps | pass, slew met after 740 scan flops and 8 slow-net drivers were sized up | run 29 |
 | Scan chains | at most 350 flops | partition 22 chains, longest 326, all 22 shift (run 29); top chains shifted through the hierarchy (run 28 with run 29) | `make check-scan`, `make check-scan-top` |
 | SLVT share | at most 28% | partition 7.5% (run 29, with 10 RVT cells); `make check-vt` passes on run 28 with run 29 | `make check-vt` |
 | Flops behind clock gates | at least 92% | `make check-gating` passes on run 28 with run 29 | `make check-gating` |
-| Idle power at TT | at most 15% of full load | 3.5% (estimate, gate-level simulation of the final netlists) | runs 36 and 37 (clean `make signoff`), `make check-power` |
-| Partial-load power at TT | at most 45% of full load | 24.9% (estimate, as above) | runs 36 and 37, `make check-power` |
+| Idle power at TT | at most 15% of full load | 3.5% (estimate, gate-level simulation of the final netlists) | runs 42 and 43 (clean `make signoff`), `make check-power` |
+| Partial-load power at TT | at most 45% of full load | 24.7% (estimate, as above; 24.9% in runs 36 and 37) | runs 42 and 43, `make check-power` |
 | Top channels | at most 10 um | 9.99 um to the spine, 8.10 um between partitions | run 12 |
 | Macro clock lead at FF | about 60 ps | 68.5 ps at FF and 96.6 ps at SS after the repair stage; extracted, the macros are clocked 33 ps ahead of the drain's entry registers at FF (run 33: 43 ps) | run 37 |
-| Top setup and hold | 0 ps | FAIL: setup +16.4 ps at SS, hold -9.6 ps at FF at two tag macros' read enables; slew and clock slew met. Run 33, the same flow, met both (+13.1 ps, +2.3 ps) | run 37 (clean `make signoff`), full sign-off run |
-| Top IR drop, routing, DRC | at most 2%, clean | IR 1.82% on VDD and 1.73% on VSS; routing and deck DRC clean | run 37 |
-| Flat timing across the hierarchy | 0 ps | FAIL: setup met (+10.7 ps), hold -9.6 ps at FF in both modes at the tag macros' read enables, as sign-off; the port-register window read 71.9 ps by a count that took partition scan flops among the top's registers (42.0 ps with the corrected count on run 33, limit 50) | `make check-flat` on run 37 with run 36 |
-| Sign-off at both levels | SIGNOFF PASS | partition PASS, and PASS with `--release` (run 36); top FAIL on hold, open on the same-block bubbles, and FAIL with `--release` (slack, goals) (run 37) | runs 36 and 37, one clean `make signoff` of commit 93a1a9a |
+| Top setup and hold | 0 ps | FAIL in the clean build: setup +37.1 ps at SS, hold -8.4 ps at FF from the top's scan inputs into two partitions (23 endpoints); the tag macros' inputs met (+10.8 ps). The repair round on its routed database met both in sign-off's slack check: +36.8 ps, +6.4 ps | run 43 (clean `make signoff`), run 44 (its repair round) |
+| Top IR drop, routing, DRC | at most 2%, clean | IR 1.80% on VDD and 1.73% on VSS; routing and deck DRC clean | run 43 |
+| Flat timing across the hierarchy | 0 ps | PASS on run 44: setup +10.7 ps, hold +6.1 ps in both modes, the top's port registers 33.0 ps from the mean (limit 50). Run 43 failed on hold, -5.7 ps in both modes from the top's scan inputs into the partitions' first scan flops, as sign-off | `make check-flat` on runs 43 and 44 with run 42 |
+| Sign-off at both levels | SIGNOFF PASS | partition PASS (run 42); top FAIL on hold and the recorded setup figure, open on the same-block bubbles (run 43); run 44 passes every check but the open goal, over three runs in a scratch clone (not one sign-off run) | runs 42 and 43, one clean `make signoff` of commit d2297b6; run 44 |
 
 The power figures come from a gate-level simulation of the final netlists
 with their extracted parasitics (*Babahoyo-HSR power*), with 1.2 mW counted
