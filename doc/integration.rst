@@ -460,5 +460,17 @@ stand in the sign-off pending list and the run table.
        flow from commit 9d7bc05, not in these views
      - 36
 
+Later runs, whose views were not handed off (*Eleventh back-end pass: hold
+at the macro inputs, and the release build*): global route now repairs the
+macro inputs with a 45 ps allowance for the macro branch's routed wires,
+and in the clean build of commit d2297b6 (runs 42 and 43) every macro input
+met hold (+10.8 ps at worst). That top missed hold instead at the
+partitions' scan inputs (-8.4 ps at FF), from the top's scan ports; the
+repair round on its routed database (run 44), part of the top's flow from
+commit 5b45e65, met it (+6.4 ps) and passed every check but the open
+bubbles goal, and flat timing passed on it (hold +6.1 ps, port-register
+window 33.0 ps). The partition of runs 36 and 42 is the same to the byte;
+its views from commit 9d7bc05 on carry the derated check arcs.
+
 Until the README says that both levels sign off, treat every view as
 preliminary.
