@@ -471,6 +471,11 @@ commit 5b45e65, met it (+6.4 ps) and passed every check but the open
 bubbles goal, and flat timing passed on it (hold +6.1 ps, port-register
 window 33.0 ps). The partition of runs 36 and 42 is the same to the byte;
 its views from commit 9d7bc05 on carry the derated check arcs.
+The clean build of commit 1d5b0da (runs 45 and 46, *Twelfth back-end pass:
+the release build with the repair round, and slew after routing*) met
+setup and hold at the top (+16.9 ps, +8.4 ps) and flat timing (hold
++6.1 ps), and failed only on one routed net's slew, which the repair round
+of commit 3fea153 clears (run 47, not handed off).
 
 Until the README says that both levels sign off, treat every view as
 preliminary.

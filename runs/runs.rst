@@ -548,3 +548,40 @@ table.
      - 104197
      - d2297b6, with the round that 5b45e65 makes the default
      - *Eleventh back-end pass: hold at the macro inputs, and the release build*
+   * - 45
+     - ``hsr_eval``
+     - clean-checkout ``make signoff``, as run 42; SIGNOFF PASS
+     - +10.7
+     - 0
+     - +6.1
+     - 0
+     - 0 (router and deck)
+     - 7842.7
+     - 1d5b0da
+     - *Twelfth back-end pass: the release build with the repair round, and slew after routing*
+   * - 46
+     - ``hsr_top``
+     - clean-checkout ``make signoff`` with the repair round (6 hold
+       buffers); SIGNOFF FAIL (electrical: one routed net over the slew
+       limit), open on the bubbles goal; every own check passes
+     - +16.9
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0 (router and deck)
+     - 104190
+     - 1d5b0da
+     - *Twelfth back-end pass: the release build with the repair round, and slew after routing*
+   * - 47
+     - ``hsr_top``
+     - run 46's route through the repair round with slew repair (1 slew
+       and 7 hold buffers, routed clean) and finished, in a scratch clone;
+       SIGNOFF OPEN on the bubbles goal alone (lock not applicable there)
+     - +16.9
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0 (router and deck)
+     - 104190
+     - 3fea153
+     - *Twelfth back-end pass: the release build with the repair round, and slew after routing*
