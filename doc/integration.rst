@@ -475,7 +475,12 @@ The clean build of commit 1d5b0da (runs 45 and 46, *Twelfth back-end pass:
 the release build with the repair round, and slew after routing*) met
 setup and hold at the top (+16.9 ps, +8.4 ps) and flat timing (hold
 +6.1 ps), and failed only on one routed net's slew, which the repair round
-of commit 3fea153 clears (run 47, not handed off).
+of commit 3fea153 clears (run 47, not handed off). The clean build of
+commit ba2be92 (runs 48 and 49, *Thirteenth back-end pass: the release
+build with slew repair in the repair round*) gives the partition SIGNOFF
+PASS and the top SIGNOFF OPEN, with the same-block bubbles goal the one
+item open; its views were not handed off, and the partition's are the same
+netlist as runs 36, 42 and 45.
 
 Until the README says that both levels sign off, treat every view as
 preliminary.

@@ -53,7 +53,9 @@ The own checks in the same command all pass, and every one fails its bad
 input: reset, gating, SLVT share, scan at both levels, power (idle 3.5%,
 partial load 24.7% of 141.44 mW of standard cells, estimates), both
 floorplans and flat timing (setup +10.7 ps, hold +6.1 ps in both modes,
-the port registers 33.0 ps from the mean, limit 50).
+the port registers 33.0 ps from the mean, limit 50). The floorplan
+checks' bad inputs are run by the CI test, not by ``make signoff``; the
+others ran in the same command.
 
 Slew in the repair round (run 47)
 ---------------------------------

@@ -585,3 +585,27 @@ table.
      - 104190
      - 3fea153
      - *Twelfth back-end pass: the release build with the repair round, and slew after routing*
+   * - 48
+     - ``hsr_eval``
+     - clean-checkout ``make signoff``, as run 45; SIGNOFF PASS
+     - +10.7
+     - 0
+     - +6.1
+     - 0
+     - 0 (router and deck)
+     - 7842.7
+     - ba2be92
+     - *Thirteenth back-end pass: the release build with slew repair in the repair round*
+   * - 49
+     - ``hsr_top``
+     - clean-checkout ``make signoff`` with the repair round repairing
+       slew (1 slew and 32 hold buffers); SIGNOFF OPEN on the bubbles goal
+       alone; every own check passes
+     - +29.2
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 104193
+     - ba2be92
+     - *Thirteenth back-end pass: the release build with slew repair in the repair round*

@@ -34,10 +34,10 @@ hsr_top,core_area_um2,137571
 hsr_top,die_area_um2,137691
 hsr_top,excepted_endpoints,368
 hsr_top,exceptions,4
-hsr_top,hold_slack_ns,0.008447
+hsr_top,hold_slack_ns,0.012718
 hsr_top,period_ns,1
 hsr_top,power_mw,142.743
-hsr_top,setup_slack_ns,0.016908
+hsr_top,setup_slack_ns,0.029194
 hsr_top,synth_cells,6863
 hsr_top,timed_endpoints,29082
 hsr_top,wire_length_um,782155
