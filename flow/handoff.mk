@@ -29,8 +29,10 @@ handoff: handoff-views
 	$(PYTHON) scripts/handoff/handoff.py --eval $(EVAL_OUT) --top $(TOP_OUT) --macro-lib $(MACRO_LIB) \
 	  --eval-run "$(EVAL_RUN_NUMBER)" --top-run "$(TOP_RUN_NUMBER)" --out $(HANDOFF_OUT)
 
-# Read back a small block whose TT Liberty is cut short
+# Read back a small block whose TT Liberty is cut short, and a view whose check arcs were not derated
 handoff-bad:
 	$(PYTHON) tests/cases/handoff_bad.py $(HANDOFF_BAD_OUT)
 	$(call expect_failure,handoff-bad,$(PYTHON) scripts/handoff/handoff.py \
 	  --views $(HANDOFF_BAD_OUT) --block handoff_block)
+	$(call expect_failure,handoff-arcs-bad,$(PYTHON) scripts/handoff/handoff.py \
+	  --arcs tests/cases/view_arcs_bad.lib --transition 150 --clocks clk)

@@ -136,7 +136,7 @@ $(TOP_OUT)/6_final.odb $(TOP_OUT)/views/hsr_top.lef: $(TOP_OUT)/12_final.hash
 	  env $(TOP_ENV) FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(OPENROAD) flow/top/12_final.tcl
 
 # Timing views, one corner a session
-$(TOP_OUT)/views/hsr_top_%.lib: $(TOP_OUT)/6_final.odb flow/top/12_views.tcl $(TOP_SDC)
+$(TOP_OUT)/views/hsr_top_%.lib: $(TOP_OUT)/6_final.odb flow/top/12_views.tcl $(TOP_SDC) $(TOP_BACKEND)
 	@$(RUN) top-views-$* $(TOP_LOGS)/12_views_$*.log \
 	  env $(TOP_ENV) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/top/12_views.tcl
 

@@ -120,32 +120,64 @@ proc report_cell_mix {path} {
 # uncertainty: setup at the given transition and hold at an ideal one, so that
 # each arc is the pessimistic one. Each data input then gets that transition
 # as its max_transition, which the parent's repair and sign-off hold.
-proc derate_check_arcs {lib clock transition} {
-  set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
-  set_clock_uncertainty -setup 0 [get_clocks $clock]
-  set_clock_uncertainty -hold 0 [get_clocks $clock]
-  set inputs [all_inputs -no_clocks]
-  set_input_delay 0 -clock $clock $inputs
+# With several clocks, each input is measured against the clock that its arcs
+# in the view name, since the clocks are timed as synchronous and an input
+# delay on the other clock would change the capturing edge.
+proc derate_check_arcs {lib clocks transition} {
+  set channel [open $lib]
+  set lines [split [read $channel] \n]
+  close $channel
+
+  # Group the inputs by the clock of their check arcs
+  if {[llength $clocks] == 1} {
+    set groups [dict create [lindex $clocks 0] [all_inputs -no_clocks]]
+  } else {
+    set related [dict create]
+    set pin ""
+    set clock ""
+    foreach line $lines {
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      } elseif {[regexp {related_pin : "([^"]+)";} $line -> clock]} {
+      } elseif {[regexp {timing_type : (setup|hold)_rising;} $line] && $pin ne ""} {
+        dict set related $pin $clock 1
+      }
+    }
+    set groups [dict create]
+    dict for {pin names} $related {
+      set names [dict keys $names]
+      if {[llength $names] != 1 || [lindex $names 0] ni $clocks} {
+        error "views: $pin of $lib checks against [join $names {, }], not one of [join $clocks {, }]"
+      }
+      dict lappend groups [lindex $names 0] $pin
+    }
+    dict for {clock pins} $groups {
+      dict set groups $clock [get_ports $pins]
+    }
+  }
 
   # Measure setup, then hold, from each input's slack
   set arcs [dict create]
-  foreach {type check slew} [list setup_rising max $transition hold_rising min 0] {
-    set_input_transition $slew $inputs
-    foreach port $inputs {
-      foreach edge {rise fall} {
-        set slack [get_property $port slack_${check}_$edge]
-        if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-        set value [expr {$check eq "max" ? $period - $slack : -$slack}]
-        dict set arcs [get_full_name $port] $type $edge $value
+  dict for {clock inputs} $groups {
+    set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
+    set_clock_uncertainty -setup 0 [get_clocks $clock]
+    set_clock_uncertainty -hold 0 [get_clocks $clock]
+    set_input_delay 0 -clock $clock $inputs
+    foreach {type check slew} [list setup_rising max $transition hold_rising min 0] {
+      set_input_transition $slew $inputs
+      foreach port $inputs {
+        foreach edge {rise fall} {
+          set slack [get_property $port slack_${check}_$edge]
+          if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+          set value [expr {$check eq "max" ? $period - $slack : -$slack}]
+          dict set arcs [get_full_name $port] $clock $type $edge $value
+        }
       }
     }
   }
 
   # Replace the view's values, pin by pin
-  set channel [open $lib]
-  set lines [split [read $channel] \n]
-  close $channel
   set pin ""
+  set clock ""
   set type ""
   set edge ""
   set replaced 0
@@ -160,11 +192,12 @@ proc derate_check_arcs {lib clock transition} {
       lappend text $line
       set line "${indent}max_transition : $transition;"
       incr limited
+    } elseif {[regexp {related_pin : "([^"]+)";} $line -> clock]} {
     } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
     } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
     } elseif {$edge ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head old tail]} {
-      if {[dict exists $arcs $pin $type $edge]} {
-        set value [dict get $arcs $pin $type $edge]
+      if {[dict exists $arcs $pin $clock $type $edge]} {
+        set value [dict get $arcs $pin $clock $type $edge]
         dict set change $type [expr {max([dict get $change $type], $value - $old)}]
         set line "$head[format %.5f $value]$tail"
         incr replaced

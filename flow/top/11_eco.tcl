@@ -25,14 +25,14 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "eco: routed worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations" \
   $setup $hold $electrical]
 
-# Repair only what the routed timing misses
+# Repair what the routed timing misses, and hold under its margin
 # Slew and capacitance come first, on the extracted wires: run 46 routed one
 # 120-load net (wire975, a BUFx24 that repair at global route had placed)
 # to 0.47 ns of slew at SS and 0.52 ns at FF against the 0.32 ns limit,
 # which the repair at global route, with its 25% slew margin, had passed.
 # The new nets of the repair are estimated, not extracted, hence a margin.
 set eco_slew_margin 10
-if {$setup < 0 || $hold < 0 || $electrical > 0} {
+if {$setup < 0 || $hold < $hold_margin || $electrical > 0} {
   eco_repair_and_route -design [expr {$electrical > 0}] -slew_margin $eco_slew_margin \
     -setup_margin $setup_margin -hold_margin $hold_margin -fill $fill_cells \
     -prefix $reports/11_eco -iterations $route_end_iteration -failed $out/11_eco_failed.odb

@@ -24,4 +24,5 @@ read_spef $out/6_final.spef
 
 set lib $views/hsr_top_[string tolower $corner].lib
 write_timing_model -library_name hsr_top_[string tolower $corner] -cell_name hsr_top $lib
+derate_check_arcs $lib {clk aclk} $view_setup_transition
 puts "views: wrote $lib"

@@ -23,6 +23,14 @@ set cts_corners {SS FF}
 set setup_corner SS
 set hold_corner FF
 set setup_margin 0
+
+# Hold margin of the repair round on the routed database, at FF
+# The routed hold before the round spread over 8.7 ps between clean builds of
+# one flow (-8.2, -1.6 and -1.7 ps in runs 43, 46 and 49, +0.5 ps in a clean
+# build of commit d62e649), and the route at +0.5 ps was signed off with that
+# alone, since the round then repaired nothing. The round brings every route
+# up to a margin as wide as that spread, rounded up. Sign-off has read at
+# most 1.6 ps under the round's margin (run 46).
 set hold_margin 10
 
 # Margins of the repairs before detailed routing

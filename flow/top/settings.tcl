@@ -104,5 +104,10 @@ proc check_supplies {args} {
   puts "supply: VDD and VSS reach every block and cell"
 }
 
+# Timing views
+# Setup arcs are measured at the slew limit that the top's constraints set on
+# every pin, which its inputs must then hold.
+set view_setup_transition 320
+
 # Threads, pinned so that runs repeat exactly
 set thread_count 8

@@ -119,6 +119,8 @@ class Level:
         self.link_libs = []
         self.gds_children = []
         self.results = []
+        self.view_transition = None
+        self.view_clocks = ()
 
     def view(self, kind, key=""):
         suffix = {"gds": ".gds", "lef": ".lef", "netlist": ".v", "spef": ".spef"}
@@ -249,6 +251,78 @@ def check_liberty_corners(level):
         if None in means.values() or not means["ss"] > means["tt"] > means["ff"]:
             fault = "the delays do not fall from SS through TT to FF, so a view carries another corner's timing"
         level.result("liberty", "all", check + " ps", fault)
+
+
+# Liberty: derated check arcs and input slew limits
+def check_arc_pins(path):
+    """Input pins with a setup or hold arc: their clocks and max_transition."""
+    pins = {}
+    pin = None
+    direction = None
+    clock = None
+    for line in Path(path).read_text(errors="replace").splitlines():
+        match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+        if match:
+            pin, direction, clock = match.group(1), None, None
+            continue
+        if pin is None:
+            continue
+        match = re.match(r"\s*direction\s*:\s*(\w+)\s*;", line)
+        if match:
+            direction = match.group(1)
+            continue
+        match = re.match(r"\s*max_transition\s*:\s*(-?[\d.]+)\s*;", line)
+        if match and direction == "input":
+            pins.setdefault(pin, {"clocks": set(), "limit": None})["limit"] = float(match.group(1))
+            continue
+        match = re.match(r'\s*related_pin\s*:\s*"([^"]+)"\s*;', line)
+        if match:
+            clock = match.group(1)
+            continue
+        match = re.match(r"\s*timing_type\s*:\s*(setup|hold)_rising\s*;", line)
+        if match and direction == "input":
+            pins.setdefault(pin, {"clocks": set(), "limit": None})["clocks"].add(clock)
+    return {name: pin for name, pin in pins.items() if pin["clocks"]}
+
+
+def check_arc_view(path, transition, clocks):
+    """The fault of one view, or None, and what was found."""
+    pins = check_arc_pins(path)
+    counts = {}
+    for pin in pins.values():
+        for clock in pin["clocks"]:
+            counts[clock] = counts.get(clock, 0) + 1
+    found = f"{len(pins)} inputs with check arcs (" + ", ".join(
+        f"{clock} {counts[clock]}" for clock in sorted(counts)) + ")"
+    unlimited = sorted(name for name, pin in pins.items() if pin["limit"] is None)
+    other = sorted(name for name, pin in pins.items() if pin["limit"] is not None and pin["limit"] != transition)
+    if not pins:
+        return "no input has a setup or hold arc, so the derated arcs cannot be seen", found
+    if missing := sorted(set(clocks) - set(counts)):
+        return f"no input checks against {', '.join(missing)}, so that clock's arcs were not derated", found
+    if unlimited:
+        return (f"{len(unlimited)} inputs with check arcs have no max_transition ({', '.join(unlimited[:3])}), "
+                "so their arcs were not measured again"), found
+    if other:
+        return f"{len(other)} inputs have a max_transition other than {transition:g} ({', '.join(other[:3])})", found
+    return None, found
+
+
+def check_arcs(level):
+    for corner in CORNERS:
+        path = level.view("liberty", corner)
+        if not path.is_file():
+            continue
+        fault, found = check_arc_view(path, level.view_transition, level.view_clocks)
+        level.result("liberty", corner, f"{found}, each limited to {level.view_transition:g} ps "
+                     "as the view stage derated it", fault)
+
+
+def flow_setting(path, name):
+    match = re.search(rf"^set {name} (\S+)$", (ROOT / path).read_text(), re.M)
+    if not match:
+        raise CannotRun(f"{path} sets no {name}")
+    return float(match.group(1))
 
 
 # Abstract and timing views by OpenROAD and OpenSTA
@@ -390,6 +464,8 @@ def read_layout(level, work):
 def read_back(level, work):
     lef_pins = read_views(level, work)
     check_liberty_corners(level)
+    if level.view_transition is not None:
+        check_arcs(level)
     read_layout(level, work)
     read_netlist_views(level, lef_pins, work)
 
@@ -459,6 +535,10 @@ def collect(args):
     top = Level("hsr_top", out / "hsr_top")
     top.database = args.top.resolve() / "6_final.odb"
     top.sources = top_sources(args.top.resolve())
+    evaluator.view_transition = flow_setting("flow/eval/settings.tcl", "view_setup_transition")
+    evaluator.view_clocks = ("clk",)
+    top.view_transition = flow_setting("flow/top/settings.tcl", "view_setup_transition")
+    top.view_clocks = ("clk", "aclk")
     faults = []
     for level in (evaluator, top):
         check_sources(level, faults)
@@ -551,6 +631,13 @@ def check_case(args):
     return not any(r[3] for r in level.results)
 
 
+def check_arcs_case(args):
+    """Check the derated arcs of one Liberty file alone."""
+    fault, found = check_arc_view(args.arcs, args.transition, tuple(args.clocks.split(",")))
+    say(f"{args.arcs}: {found}: {'FAIL, ' + fault if fault else 'passed'}")
+    return fault is None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Collect, write and read back the hand-off views")
     parser.add_argument("--eval", type=Path, help="the partition's flow folder")
@@ -561,10 +648,17 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build/handoff")
     parser.add_argument("--views", type=Path, help="read back one block's views in this folder and collect nothing")
     parser.add_argument("--block", help="the block of --views")
+    parser.add_argument("--arcs", type=Path, help="check the derated arcs of this Liberty file alone")
+    parser.add_argument("--transition", type=float, help="the input slew limit of --arcs, in ps")
+    parser.add_argument("--clocks", default="clk", help="the clocks of --arcs, comma-separated")
     args = parser.parse_args()
     started = time.time()
     try:
-        if args.views:
+        if args.arcs:
+            if args.transition is None:
+                parser.error("give --transition with --arcs")
+            passed = check_arcs_case(args)
+        elif args.views:
             if not args.block:
                 parser.error("give --block with --views")
             passed = check_case(args)
