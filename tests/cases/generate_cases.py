@@ -1113,11 +1113,42 @@ def steep(rng):
     return scene
 
 
+# One-block triangle in 1/16 pixel. It covers samples of block 11 in pixel row 2 only, and each
+# of its edges alone also reaches samples of block 11 in rows 0, 1 and 3.
+TALL_TRIANGLE = ((361, 53), (367, 25), (383, 45))
+TALL_FUNCS = (0, 5, 3, 5, 4, 2, 2, 1)
+
+
+def tall_fields(rng, tag, level):
+    return dict(tag=tag, func=pick_func(rng, TALL_FUNCS), z0=(level + rng.randint(-3, 3)) * 256,
+                depth_write=rng.random() < 0.85, tag_write=rng.random() < 0.9)
+
+
+def tall_triangle(rng, partition, row, column, rows):
+    # Draw triangles around the block until one covers that block alone and passes the sample
+    # test in exactly one block of each of (rows) block rows, all in the partition
+    x0, y0 = 32 * column, 16 * (4 * partition + row)
+    while True:
+        vertices = [(x0 + rng.randint(-16, 48), y0 + rng.randint(-24, 40)) for _ in range(3)]
+        record = triangle(vertices)
+        if record is None:
+            continue
+        covered = model.covered_blocks(model.coverage(record))
+        if covered.sum() != 1 or not covered[partition, 16 * row + column]:
+            continue
+        walked = model.walked_blocks(record)
+        walked_rows = {address // 16 for address in np.flatnonzero(walked[partition])}
+        if walked.sum() == rows and len(walked_rows) == rows:
+            return record
+
+
 def corner(rng):
     # Triangles that cover one block and poke a corner into a neighbour between its samples,
     # where each edge on its own still reaches a sample. The first group pokes into both
-    # neighbours, the second into one, alternating sides.
-    scene = Scene("corner", [CLEAR_RESET] * 2)
+    # neighbours, the second into one, alternating sides. The last four cover one block whose
+    # edges each reach samples in other block rows of the partition: the fixed triangle, then
+    # random ones that pass the sample test in two, three and four rows.
+    scene = Scene("corner", [CLEAR_RESET] * 6)
     partition, column = 0, rng.randint(2, 13)
     address = column
     blocks_before = 0
@@ -1153,6 +1184,36 @@ def corner(rng):
         scene.tile_end()
         scene.groups.append((1, first, count, blocks_before, count))
         blocks_before += count
+
+    # Fixed triangle over four block rows
+    shape = triangle(TALL_TRIANGLE)
+    walked = model.walked_blocks(shape)
+    covered = model.covered_blocks(model.coverage(shape))
+    print(f"cases: corner: fixed triangle covers blocks {np.flatnonzero(covered[partition]).tolist()} "
+          f"and walks blocks {np.flatnonzero(walked[partition]).tolist()} of partition {partition}, "
+          f"{int(walked.sum())} in all")
+    assert covered.sum() == 1
+    groups = [[shape] * 120]
+
+    # Random triangles over two to four rows. A block in the last row is left out, because a
+    # triangle there seldom reaches the first row without walking into partition 1.
+    for rows in (2, 3, 4):
+        row, column = rng.randint(0, 2), rng.randint(2, 13)
+        groups.append([tall_triangle(rng, partition, row, column, rows) for _ in range(120)])
+        print(f"cases: corner: 120 triangles on block {16 * row + column} walk {rows} rows")
+
+    # Same block, varied depth tests
+    for group in groups:
+        first = len(scene.records)
+        level = 0x1000
+        for shape in group:
+            if rng.random() < 0.2:
+                level = 0x1000 + rng.randint(-4, 4)
+            scene.add(replace(shape, **tall_fields(rng, tag, level)))
+            tag += 1
+        scene.tile_end()
+        scene.groups.append((1, first, len(group), blocks_before, len(group)))
+        blocks_before += len(group)
     return scene
 
 
