@@ -712,6 +712,28 @@ counted. On the hold side the macro needs the data 63 ps after its own clock
 edge, which is 3 ps after the partition's edge, and a register's
 clock-to-output alone covers that.
 
+Hold margin after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's repair at global route keeps 15 ps of hold margin, yet the
+extracted route of the same flow has landed anywhere from -8.2 to +0.5 ps
+of hold at FF (runs 43, 46 and 49, and a clean build of commit d62e649), a
+spread of 8.7 ps from the detailed route alone. The repair round on the
+routed database therefore repairs every route up to 10 ps of hold at FF,
+the spread rounded up, and not only a route that misses. Sign-off has read
+up to 1.6 ps less than the round's margin (run 46), so every route keeps
+about 8 ps, more than the 4 to 6 ps that the partition keeps for flat
+timing.
+
+Timing views
+~~~~~~~~~~~~
+
+Each level's Liberty views measure their setup arcs at the input
+transition that the level's parent must hold, and give every data input
+that ``max_transition``: 150 ps for the partition, 320 ps for the top, whose
+constraints hold every pin to 320 ps. Hold arcs are measured at an ideal
+transition. Both carry the 5% derates of the constraints.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 

@@ -261,9 +261,10 @@ def check_arc_pins(path):
     direction = None
     clock = None
     for line in Path(path).read_text(errors="replace").splitlines():
-        match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+        match = re.match(r'\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)', line)
         if match:
-            pin, direction, clock = match.group(1), None, None
+            pin = match.group(2) if match.group(1) == "pin" else None
+            direction, clock = None, None
             continue
         if pin is None:
             continue
@@ -633,6 +634,8 @@ def check_case(args):
 
 def check_arcs_case(args):
     """Check the derated arcs of one Liberty file alone."""
+    if not args.arcs.is_file():
+        raise CannotRun(f"no Liberty file {args.arcs}")
     fault, found = check_arc_view(args.arcs, args.transition, tuple(args.clocks.split(",")))
     say(f"{args.arcs}: {found}: {'FAIL, ' + fault if fault else 'passed'}")
     return fault is None
