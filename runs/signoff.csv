@@ -4,7 +4,7 @@ hsr_eval,bench_idle_end_ns,2097
 hsr_eval,bench_idle_start_ns,97
 hsr_eval,bench_partial_end_ns,2033
 hsr_eval,bench_partial_start_ns,753
-hsr_eval,bench_same_block_bubbles,2
+hsr_eval,bench_same_block_bubbles,3
 hsr_eval,bench_samples_per_cycle,64
 hsr_eval,bench_sustained_end_ns,2417
 hsr_eval,bench_sustained_start_ns,881
@@ -25,7 +25,7 @@ hsr_top,bench_idle_end_ns,2097
 hsr_top,bench_idle_start_ns,97
 hsr_top,bench_partial_end_ns,2033
 hsr_top,bench_partial_start_ns,753
-hsr_top,bench_same_block_bubbles,2
+hsr_top,bench_same_block_bubbles,3
 hsr_top,bench_samples_per_cycle,64
 hsr_top,bench_sustained_end_ns,2417
 hsr_top,bench_sustained_start_ns,881
