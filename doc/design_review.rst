@@ -336,9 +336,12 @@ the run table there is the current record.
      - serious
      - Pair blocks in walk order across the open rows, and state in the
        specification the cases that remain.
-     - a group of this triangle, and of one-block triangles that pass in
-       two to four rows, in ``+test=hazard``
-     - open. Not run on the bench, and the frozen design keeps it
+     - four groups of the corner scene, which ``+test=corner`` and
+       ``+test=hazard`` run: this triangle, and one-block triangles that
+       pass the sample test in two, three and four rows
+     - open. The bench confirms it on the frozen design: 3 idle issue
+       cycles a record for the triangle and for four rows, 2 for three rows
+       and 1 for two (run 51)
    * - R26
      - A span that starts at an odd column and runs to the tile's right edge
        ends with the pair (15, 16). Its second block lies outside the tile,

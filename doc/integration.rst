@@ -75,7 +75,7 @@ its east edge towards the scheduler. The partition is placed only inside
      - M1 to M5
 
 The top's pins stand near the middle of each edge. The positions below are
-those of the run-12 abstract.
+those of run 51's abstract, unchanged since run 12.
 
 .. list-table::
    :header-rows: 1
@@ -138,25 +138,16 @@ because your clock tree and your drivers drive them, and a driver in the
 view would be counted into its arcs. The engine's own tree, from each clock pin to its
 registers, is inside the views. The macro clock pins are taken off that tree
 about 60 ps ahead of the partition registers, so that the macro inputs meet
-their hold without delay cells. In run 12 the lead was 72.2 ps at FF and
-125.5 ps at SS after the repair that follows the clock tree, with a worst
-macro input hold of +10.1 ps at FF; run 16 measured 122.3 ps at SS and 69.1
-ps at FF, and run 21 (the global route that run 25 routed) 114.5 ps at SS
-and 66.9 ps at FF. The lead is measured against the partition registers:
-the top's own store registers are clocked earlier, and in run 25, whose
-macro branch was mostly wire, the tag macros' clock came 62 ps after the
-register that drives their read enables. Since the branches carry
-repeaters (run 28), the tree stage leaves a lead of 40.9 ps at SS, the
-routed macro clock pins come 11 ps later than global route estimated, and
-every macro input meets hold in sign-off. With repeaters from the clock
-port to the branch roots as well (runs 33 and 37), the repair stage leaves
-68.5 ps at FF and 96.6 ps at SS. The extracted macro clock pins led the
-drain's entry registers by 43 ps at FF in run 33 and by 33 ps in run 37,
-whose global route estimated the same arrivals. The detailed route of the
-macro branch differed between the runs by 10 ps, and run 37 missed hold at
-two tag macros' read enables by 9.6 ps. The partition's budgets for the
-macros' read data take the lead as one window at every corner: the data arrives 70.5 to 172.8 ps after the
-partition's mean clock arrival. You see the lead only as part of the
+their hold without delay cells. Each branch carries repeaters from the clock
+port to its macros. In the release build (run 51) the tree stage leaves a
+lead of 41.3 ps at SS, and the repair that follows it leaves 96.9 ps at SS
+and 68.7 ps at FF. The detailed route moves the macro clock pins later
+than global route estimates them (by 15, 25 and 29 ps in runs 33, 37 and
+38), so global route repairs the macro inputs' hold with a 45 ps allowance
+for it, and every macro input meets hold in run 51's sign-off. The
+partition's budgets for the macros' read data take the lead as one window
+at every corner: the data arrives 70.5 to 172.8 ps after the partition's
+mean clock arrival. You see the lead only as part of the
 engine's timing.
 
 Port budgets
@@ -274,9 +265,9 @@ chain on ``aclk``. The package sets the counts (``EVAL_SCAN_CHAINS`` and
      - ``aclk``
      - 78
 
-The lengths are those of partition run 29 and top run 28, traced by
-``make check-scan-top``, which shifted all 184 chains through the hierarchy. A rerouted level can change them by a few flops,
-because chains are stitched by placement.
+The lengths are those of runs 50 and 51, traced by ``make check-scan-top``,
+which shifted all 184 chains through the hierarchy. A rerouted level can
+change them by a few flops, because chains are stitched by placement.
 
 To shift, hold ``scan_en`` at 1, which opens every clock gate and selects
 every scan input, and run ``clk`` and ``aclk`` together from one waveform at
@@ -311,13 +302,12 @@ top's drop to the partition strap plus the partition's own drop from it.
      - 2% (14 mV at TT)
      - the bumps to the partition straps and macro pins, with 1.2 mW for
        each macro
-     - 1.82% at ``VDD`` and 1.73% at ``VSS`` with the 40 um array and the
-       seven-row via stacks (run 37; run 33 read 1.69% and 1.73%). Run 12
-       read 2.04% at ``VDD`` with 50 um bumps.
+     - 1.81% at ``VDD`` and 1.73% at ``VSS`` with the 40 um array and the
+       seven-row via stacks (run 51)
    * - ``hsr_eval``
      - 1% (7 mV at TT)
      - the partition's M5 straps
-     - 0.25% at ``VDD``, 0.28% at ``VSS`` (run 36, as run 29)
+     - 0.25% at ``VDD``, 0.28% at ``VSS`` (run 50)
 
 A drop ahead of the bumps is outside this budget.
 
@@ -331,7 +321,7 @@ call it:
 
 .. code-block:: sh
 
-   make handoff EVAL_RUN_NUMBER=36 TOP_RUN_NUMBER=37
+   make handoff EVAL_RUN_NUMBER=50 TOP_RUN_NUMBER=51
 
 The views go to ``build/handoff/hsr_eval/`` and ``build/handoff/hsr_top/``
 (``HANDOFF_OUT`` moves them). ``manifest.rst`` and ``manifest.csv`` beside
@@ -367,14 +357,16 @@ read-back fails. None of the views is committed.
        also lists ``VDD`` and ``VSS`` as plain input pins without load.
        The setup and hold arcs are scalar. ``write_timing_model`` measures
        them at an ideal transition on each input and leaves the SDC's 5%
-       derates out of them. In the partition's views of this build its
-       setup arcs at SS are therefore 33 to 60 ps and its hold arcs 15 to
-       26 ps shorter than its own cells need (measured on run 29, whose
-       netlist run 36 repeats), and the top's views share the method.
-       From commit 9d7bc05 the flow measures the partition's arcs again
-       from each input's derated slack, setup at a 150 ps input transition
-       and hold at an ideal one, and gives each data input a
-       ``max_transition`` of 150 ps, which the top then holds at the pins.
+       derates out of them, so the view stage measures every check arc
+       again from the input's derated slack, setup at the input transition
+       that the level allows and hold at an ideal one, and gives each data
+       input that ``max_transition``: 150 ps in the partition's views and
+       320 ps in the top's, whose inputs are checked against ``clk`` or
+       ``aclk`` as their arcs name. In run 51's SS view this lengthens the
+       setup arc of ``tag_ready`` (``clk``) by 63.3 ps and of
+       ``s_axi_araddr[11]`` (``aclk``) by 96.9 ps, and their hold arcs by
+       37.2 and 49.6 ps (record *Release 1.0: the release build*). Your
+       drivers must hold the transition at each input.
    * - gate-level netlist
      - Written by OpenROAD from the final database, without fill and tap
        cells. The macros and, in the top, the partitions are instances of
@@ -397,7 +389,10 @@ The read-back checks each view once:
 * Each Liberty view is read by OpenSTA and must hold the cell with the LEF's
   signal pins. Its nominal voltage and temperature must be the kit's for its
   corner, and the mean of its delay tables must fall from SS through TT to
-  FF.
+  FF. Every input with a setup or hold arc must carry the level's
+  ``max_transition``, inputs of each clock must be among them, and the
+  read-back fails a view whose arcs were left as ``write_timing_model``
+  wrote them.
 * The GDS is read by KLayout. Its one top cell must carry the level's name
   and the LEF's outline, and no cell may be empty except the macro. In the
   top, the partition must be placed 8 times and the macro 40 times, and the
@@ -429,10 +424,11 @@ and the whole engine. Sign-off counts 1.2 mW for each of the 40 macros
 Open items
 ----------
 
-The views of this release come from runs 36 and 37, one ``make signoff``
-from a clean checkout of commit 93a1a9a. The partition is signed off (run
-36, also with ``--release``). The design as a whole is not: the misses below
-stand in the sign-off pending list and the run table.
+The views of release 1.0 come from runs 50 and 51, the release build of
+commit 79e80b9 (record *Release 1.0: the release build*). The partition is
+signed off, also with ``--release``. The design as a whole is not: the miss
+below stands in the sign-off pending list, and ``--release`` fails the top
+on it.
 
 .. list-table::
    :header-rows: 1
@@ -440,47 +436,18 @@ stand in the sign-off pending list and the run table.
    * - Item
      - Figure
      - Run
-   * - hold at the tag macros' read enables
-     - -9.6 ps at FF in both modes, 4 endpoints, from the spread of the
-       macro clock branch between detailed routes (run 33 met it with
-       +2.3 ps)
-     - 37
    * - same-block bubbles in the corner scene
-     - 2 against at most 1, in ``+test=corner``, after three attempts;
-       triangles outside the bench give 3 (*Design review*, R25)
-     - RTL, 40
-   * - flat timing across the hierarchy
-     - hold -9.6 ps at FF at the same endpoints, setup met (+10.7 ps); the
-       port-register window read 71.9 ps by a count that commit 9d7bc05
-       corrects (42.0 ps on run 33, limit 50)
-     - 37 with 36
-   * - the partition's timing views
-     - setup arcs 33 to 60 ps and hold arcs 15 to 26 ps shorter at SS than
-       the partition's cells need (see Hand-off views); corrected in the
-       flow from commit 9d7bc05, not in these views
-     - 36
+     - 3 against at most 1. A one-block triangle that passes the sample
+       test in several block rows takes one idle issue cycle a row beyond
+       the first (*Design review*, R25), and a corner that reaches a
+       neighbouring block between its samples takes up to 2. Three attempts
+       have not closed it.
+     - 51, and 40 for the last attempt
 
-Later runs, whose views were not handed off (*Eleventh back-end pass: hold
-at the macro inputs, and the release build*): global route now repairs the
-macro inputs with a 45 ps allowance for the macro branch's routed wires,
-and in the clean build of commit d2297b6 (runs 42 and 43) every macro input
-met hold (+10.8 ps at worst). That top missed hold instead at the
-partitions' scan inputs (-8.4 ps at FF), from the top's scan ports; the
-repair round on its routed database (run 44), part of the top's flow from
-commit 5b45e65, met it (+6.4 ps) and passed every check but the open
-bubbles goal, and flat timing passed on it (hold +6.1 ps, port-register
-window 33.0 ps). The partition of runs 36 and 42 is the same to the byte;
-its views from commit 9d7bc05 on carry the derated check arcs.
-The clean build of commit 1d5b0da (runs 45 and 46, *Twelfth back-end pass:
-the release build with the repair round, and slew after routing*) met
-setup and hold at the top (+16.9 ps, +8.4 ps) and flat timing (hold
-+6.1 ps), and failed only on one routed net's slew, which the repair round
-of commit 3fea153 clears (run 47, not handed off). The clean build of
-commit ba2be92 (runs 48 and 49, *Thirteenth back-end pass: the release
-build with slew repair in the repair round*) gives the partition SIGNOFF
-PASS and the top SIGNOFF OPEN, with the same-block bubbles goal the one
-item open; its views were not handed off, and the partition's are the same
-netlist as runs 36, 42 and 45.
-
-Until the README says that both levels sign off, treat every view as
-preliminary.
+The top's figures vary from route to route. Over the clean builds with the
+repair round, its sign-off setup came out between +15.0 ps (a clean build
+of commit d62e649) and +29.2 ps (run 49), and its hold between +0.5 ps (the
+same build) and +12.7 ps (run 49). The round now repairs every route to
+10 ps of hold, and run 51 reads setup +24.1 ps and hold +7.3 ps at SS
+(+10.0 ps at FF). Flat timing across the hierarchy passes on run 51 with
+run 50 (setup +10.7 ps, hold +6.1 ps).

@@ -720,10 +720,11 @@ extracted route of the same flow has landed anywhere from -8.2 to +0.5 ps
 of hold at FF (runs 43, 46 and 49, and a clean build of commit d62e649), a
 spread of 8.7 ps from the detailed route alone. The repair round on the
 routed database therefore repairs every route up to 10 ps of hold at FF,
-the spread rounded up, and not only a route that misses. Sign-off has read
-up to 1.6 ps less than the round's margin (run 46), so every route keeps
-about 8 ps, more than the 4 to 6 ps that the partition keeps for flat
-timing.
+the spread rounded up, and not only a route that misses. The nets that the
+round routes are estimated while it repairs, and sign-off has read up to
+2.7 ps less than its margin (run 51: +7.3 ps at SS, +10.0 ps at FF), so
+every route keeps about 7 ps, more than the 4 to 6 ps that the partition
+keeps for flat timing.
 
 Timing views
 ~~~~~~~~~~~~

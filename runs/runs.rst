@@ -609,3 +609,30 @@ table.
      - 104193
      - ba2be92
      - *Thirteenth back-end pass: the release build with slew repair in the repair round*
+   * - 50
+     - ``hsr_eval``
+     - release 1.0: clean-checkout ``make signoff`` (its first sign-off
+       run failed the record on the bubbles figure, renewed in 79e80b9);
+       SIGNOFF PASS, also with ``--release``
+     - +10.7
+     - 0
+     - +6.1
+     - 0
+     - 0 (router and deck)
+     - 7842.7
+     - 2e4e83a built, 79e80b9 signed off
+     - *Release 1.0: the release build*
+   * - 51
+     - ``hsr_top``
+     - release 1.0: the same build with derated views and the round's
+       hold margin (1 slew and 9 hold buffers); SIGNOFF OPEN on the
+       bubbles goal alone, ``--release`` FAIL on it; every own check and
+       the hand-off read-back pass
+     - +24.1
+     - 0
+     - +7.3 (SS), +10.0 (FF)
+     - 0
+     - 0 (router and deck)
+     - 104192
+     - 2e4e83a built, 79e80b9 signed off
+     - *Release 1.0: the release build*

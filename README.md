@@ -9,21 +9,22 @@ of the tile sends the tags to the pixel scheduler as 256-bit beats. It is
 built on ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with configuration and
 status behind AXI4-Lite at 500 MHz.
 
-<img src="runs/hsr_top_routed.png" width="110" alt="hsr_top routed (run 49): partitions west and east, the macro spine and the centre strip">
+<img src="runs/hsr_top_routed.png" width="110" alt="hsr_top routed (run 51): partitions west and east, the macro spine and the centre strip">
 
-The design is not signed off: one goal of the specification is missed.
-One `make signoff` from a clean checkout of commit ba2be92 (runs 48 and
-49, record *Thirteenth back-end pass: the release build with slew repair
-in the repair round*) gives SIGNOFF PASS for the partition (setup +10.7 ps
-at SS, hold +6.1 ps, as runs 29, 36, 42 and 45) and SIGNOFF OPEN for the
-top, with 29 checks passed and one item open: the same-block bubbles goal,
-2 in the corner scene against at most 1, which three different attempts
-have not closed (record *Partition: block skip by pairs of blocks*). The
-top routes clean, takes its repair round on the routed database (1 slew
-and 32 hold buffers) and passes DRC, LVS, levels, electrical, slack (setup
-+29.2 ps, hold +12.7 ps), the record and the 2% IR drop (1.80% on VDD,
-1.73% on VSS). Every own check passes in the same command. The one open
-item stands in `signoff/pending`.
+Release 1.0 is built and handed off, and it is not signed off: one goal of
+the specification is missed. Its build (runs 50 and 51, record *Release
+1.0: the release build*) ran `make signoff` from a clean checkout of commit
+2e4e83a and its sign-off steps at commit 79e80b9, which renews the recorded
+bubbles figure and changes no flow input. The partition is SIGNOFF PASS
+(setup +10.7 ps at SS, hold +6.1 ps). The top is SIGNOFF OPEN, with 29
+checks passed and one item open: the same-block bubbles goal, 3 in the
+corner scene against at most 1, which three different attempts have not
+closed (record *Partition: block skip by pairs of blocks*). The top routes
+clean, takes its repair round on the routed database (1 slew and 9 hold
+buffers) and passes DRC, LVS, levels, electrical, slack (setup +24.1 ps,
+hold +7.3 ps), the record and the 2% IR drop (1.81% on VDD, 1.73% on VSS).
+Every own check passes, and `make handoff` passes its read-back. The one
+open item stands in `signoff/pending`.
 
 The RTL is frozen at commit f724a44, the RTL of runs 11 and 12. The die outline that the plan's utilization gives is
 220.860 x 623.430 um (137,691 um2) for the top and 76.194 x 149.580 um for
@@ -34,36 +35,47 @@ returned credit last, because run 12 missed setup by 72.6 ps from
 `tag_ready` (record *Fourth back-end pass: margins, tag load and via
 stacks*). The partition RTL is unchanged.
 
+## Releases
+
+| Release | Commit | Sign-off | `signoff run --release` | Open items |
+|---|---|---|---|---|
+| 1.0 | 79e80b9 (built from 2e4e83a, the same flow) | partition SIGNOFF PASS (run 50), top SIGNOFF OPEN (run 51) | partition SIGNOFF PASS, top SIGNOFF FAIL on the goal alone | same-block bubbles, 3 against at most 1 |
+
+A release is built from its commit by `make signoff`, then `make handoff`
+and `signoff run --release` at each level. The views of release 1.0 are
+listed in its hand-off manifest.
+
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Sustained rate | at least 63.5 samples a cycle | 64.0 | bench `+test=sustained` on RTL; the routed partition passes sign-off gate-level simulation |
-| Same-block bubbles | at most 1 | FAIL: 2 in the corner scene, 0 in the hazard scene, after three attempts (the last, block skip by pairs, gave 1 but did not fit the outline); triangles outside the bench give 3 (*Design review*, R25) | bench `+test=hazard` and `+test=corner`; run 40 |
+| Same-block bubbles | at most 1 | FAIL: 3 in the corner scene, 0 in the hazard scene. One-block triangles that pass the sample test in several block rows take one idle cycle a row beyond the first, 3 for the triangle of finding R25 (*Design review*); corners reaching a neighbour give 2. Three attempts have not closed it (the last, block skip by pairs, gave 1 on the earlier scenes but did not fit the outline) | bench `+test=hazard` and `+test=corner`, run 51; run 40 |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition and top pass their bars (runs 29 and 28); the 6 survivors of the earlier draws change no engine output, with the reasoning in *Babahoyo-HSR specification*, Verification | sign-off `mutants` on RTL |
 | Line and branch coverage | at least 90% | 100% at both levels | sign-off `coverage` on RTL |
 | Control outputs known after reset | none unknown | none unknown in 967 cycles | `make check-xprop` on RTL |
-| Partition setup slack at SS, 5% OCV | 0 ps | +10.7 ps after the threshold-voltage swap (-9.3 ps routed before it) | run 48 (as runs 29, 36, 42 and 45), full sign-off run |
-| Partition hold | 0 ps | +6.1 ps, with 10 RVT cells on hold paths | run 48 (as runs 29, 36, 42 and 45) |
+| Partition setup slack at SS, 5% OCV | 0 ps | +10.7 ps after the threshold-voltage swap (-9.3 ps routed before it) | run 50 (as runs 29, 36, 45 and 48), full sign-off run |
+| Partition hold | 0 ps | +6.1 ps, with 10 RVT cells on hold paths | run 50 (as runs 29, 36, 45 and 48) |
 | Partition port-register clock window, clock slew | 50 ps from the mean, 60 ps at TT | met | run 29 |
 | Partition outline | about 2:1 at 62% | 76.2 x 149.6 um, 62.3% at the floorplan, 69% after repair | run 11 |
 | Partition DRC, LVS, equivalence, IR drop, slew | clean, IR at most 1%, slew at most 320 ps | pass, slew met after 740 scan flops and 8 slow-net drivers were sized up | run 29 |
 | Scan chains | at most 350 flops | partition 22 chains, longest 326, all 22 shift (run 29); top chains shifted through the hierarchy (run 28 with run 29) | `make check-scan`, `make check-scan-top` |
 | SLVT share | at most 28% | partition 7.5% (run 29, with 10 RVT cells); `make check-vt` passes on run 28 with run 29 | `make check-vt` |
 | Flops behind clock gates | at least 92% | `make check-gating` passes on run 28 with run 29 | `make check-gating` |
-| Idle power at TT | at most 15% of full load | 3.5% (estimate, gate-level simulation of the final netlists) | runs 48 and 49 (clean `make signoff`; 3.5% in runs 45 and 46), `make check-power` |
-| Partial-load power at TT | at most 45% of full load | 24.7% (estimate, as above; 24.9% in runs 36 and 37) | runs 48 and 49, `make check-power` |
+| Idle power at TT | at most 15% of full load | 3.5% (estimate, gate-level simulation of the final netlists) | runs 50 and 51 (3.5% in runs 45, 46, 48 and 49), `make check-power` |
+| Partial-load power at TT | at most 45% of full load | 24.7% (estimate, as above) | runs 50 and 51, `make check-power` |
 | Top channels | at most 10 um | 9.99 um to the spine, 8.10 um between partitions | run 12 |
-| Macro clock lead at FF | about 60 ps | 68.5 ps at FF and 96.6 ps at SS after the repair stage; extracted, the macros are clocked 33 ps ahead of the drain's entry registers at FF (run 33: 43 ps) | run 37 |
-| Top setup and hold | 0 ps | met in the clean build: setup +29.2 ps at SS (the input `tag_ready` into `tag_data[6]_reg`), hold +12.7 ps at FF after the repair round's 32 hold buffers; runs 43, 44 and 46 gave +37.1, +36.8 and +16.9 ps of setup, since the route moves the input-port paths | run 49 (clean `make signoff`) |
-| Top IR drop, routing, DRC, slew | at most 2%, clean, slew at most 320 ps | IR 1.80% on VDD and 1.73% on VSS; routing and deck DRC clean; slew met, worst 0.278 ns at SS after the repair round's slew repair (run 46, without it: 0.47 ns on one net of 120 loads) | run 49 |
-| Flat timing across the hierarchy | 0 ps | PASS on run 49: setup +10.7 ps, hold +6.1 ps in both modes, the top's port registers 33.0 ps from the mean (limit 50) | `make check-flat` on run 49 with run 48, in the clean `make signoff` |
-| Sign-off at both levels | SIGNOFF PASS | partition PASS (run 48); top SIGNOFF OPEN, 29 passed, the same-block bubbles goal the one item open: not signed off | runs 48 and 49, one clean `make signoff` of commit ba2be92 |
+| Macro clock lead at FF | about 60 ps | 68.7 ps at FF and 96.9 ps at SS after the repair stage; every macro input meets hold in sign-off with the 45 ps allowance at global route | run 51 |
+| Top setup and hold | 0 ps | met: setup +24.1 ps at SS (`rec_valid` into `u_feeder.ready_q_reg`), hold +7.3 ps at SS and +10.0 ps at FF after the repair round. Over the clean builds with the round, setup +15.0 ps (a clean build of d62e649) to +29.2 ps (run 49), hold +0.5 ps (the same build) to +12.7 ps (run 49); the round now repairs every route to 10 ps of hold | run 51 (release build) |
+| Top IR drop, routing, DRC, slew | at most 2%, clean, slew at most 320 ps | IR 1.81% on VDD and 1.73% on VSS; routing and deck DRC clean; slew met, worst 0.304 ns at FF after the repair round's slew repair | run 51 |
+| Flat timing across the hierarchy | 0 ps | PASS: setup +10.7 ps, hold +6.1 ps in both modes, the port registers 33.0 ps from the mean (limit 50) | `make check-flat` on run 51 with run 50 |
+| Sign-off at both levels | SIGNOFF PASS | partition PASS (run 50); top SIGNOFF OPEN, 29 passed, the same-block bubbles goal the one item open: not signed off | runs 50 and 51, release 1.0 |
 
 The power figures come from a gate-level simulation of the final netlists
 with their extracted parasitics (*Babahoyo-HSR power*), with 1.2 mW counted
 for each macro; they are estimates, since the macro model has no power
-tables. Full load is 140.5 mW of standard cells, 188.5 mW with the macros.
+tables. Full load is 141.45 mW of standard cells, 189.45 mW with the macros
+(runs 50 and 51).
 
 The partition's picture shows run 29's cells coloured by unit: the queue
 (blue), setup (orange), walker (green), lanes (red) and depth (violet), with
@@ -103,8 +115,9 @@ project's own checks on a bad input, where it must fail. It takes about
 sign-off command at each level (`SIGNOFF_RECORD=--record` renews
 `runs/signoff.csv`), the partition's while the top is built and the top's
 while the own checks run, and then every own check. From a clean checkout
-it took 4 h 26 min on 15 cores (runs 48 and 49; 3 h 59 min for runs 45
-and 46). The own checks are: reset, gating, SLVT share,
+the build took 3 h 55 min to the finished top, and the top's sign-off
+another 1 h 30 min beside its `--release` run, on 15 cores (runs 50 and 51; 4 h 26 min in all for
+runs 48 and 49). The own checks are: reset, gating, SLVT share,
 scan shift at both levels, power, flat timing across the hierarchy
 (`make check-flat`, setup at SS and hold at FF in both modes, with the
 port-register clock window) and the floorplan checks. The partition closes
@@ -116,8 +129,9 @@ iterations, and a repair round on the routed database follows it
 (`TOP_ECO=0` leaves it out): where the extracted route misses slew,
 capacitance, setup or hold, it repairs them, legalizes only the changed
 cells and routes the touched nets again (6 to 96 hold buffers and one slew
-buffer in runs 44, 46, 47 and 49, each routed clean); otherwise it routes away
-the route's last markers. `make handoff`
+buffer in runs 44, 46, 47, 49 and 51, each routed clean), and it repairs hold
+up to its 10 ps margin on every route; otherwise it routes away the route's
+last markers. `make handoff`
 collects the views, and `make pictures` draws the layout pictures. Build
 products go to `build/`, which is never committed.
 
