@@ -118,6 +118,7 @@ Top-level ports
 rising edge of ``clk`` where valid and ready are both high. Once
 ``tag_valid`` is high, it stays high and ``tag_data`` and ``tag_last`` stay
 unchanged until the beat is taken. ``rec_ready`` may fall without a
+transfer. ``rec_valid`` may also fall, and ``rec_data`` change, without a
 transfer. In functional use ``scan_en`` is held at 0 and ``scan_out`` is
 not defined.
 
@@ -243,9 +244,13 @@ record that passes the sample test, and at most one cycle for a queued
 record with no such block. Blocks that pass the sample test but cover no
 sample take their cycle and are not counted in ``BLOCK_COUNT``. With
 ``rec_valid`` held high and no tile end, the engine takes a record every
-cycle while every partition queue has room, so a stream of records that each
-pass the sample test in one block of one partition runs at one block a
-cycle.
+cycle while no record waits in a partition queue, so a stream of records that
+each pass the sample test in one block of one partition runs at one block a
+cycle. A partition holds the primitive that it walks and three more in setup
+before it queues a record. Each record that waits in a queue holds one of the
+six credits of its partition that every broadcast needs (*Babahoyo-HSR
+specification*, Feeder and credits), so it slows the intake of the whole
+engine.
 
 Tiles and tag beats
 -------------------
@@ -285,8 +290,8 @@ AXI4-Lite registers
 The slave takes a write once ``s_axi_awvalid`` and ``s_axi_wvalid`` are
 both high and no write response is waiting. ``s_axi_awready`` and
 ``s_axi_wready`` rise together for one cycle in the next ``aclk`` cycle, and
-``s_axi_bvalid`` follows the transfer. ``s_axi_arready`` is high while no
-read data is waiting, and ``s_axi_rvalid`` follows the transfer in the next
+``s_axi_bvalid`` follows the transfer in the next cycle. ``s_axi_arready`` is
+high while no read data is waiting, and ``s_axi_rvalid`` follows the transfer in the next
 cycle. Every response is OKAY (0). Addresses are byte addresses, and
 bits 1:0 are ignored. Byte strobes apply to the writable registers. An
 address that holds no register reads 0 and ignores writes, and so do the
@@ -352,13 +357,16 @@ the box is at least 0 for a top or left edge and above 0 for any other edge.
 The test is conservative, so a record can be queued, and counted in
 ``PRIM_COUNT``, by a partition in which it covers no sample.
 
-The clear values are copied into the core when each clear begins. A write to
-``CLEAR_DEPTH`` or ``CLEAR_TAG`` during a tile therefore takes effect at the
-next clear. The order between such a write and a clear that begins in the
+The clear values are copied into the core when each clear begins. The clear
+of a tile begins once every record before its ``tile_end`` has taken effect,
+which can be while beats of the tile before still wait for ``tag_ready``. A
+write to ``CLEAR_DEPTH`` or ``CLEAR_TAG`` during a tile therefore takes effect
+at the next clear. The order between such a write and a clear that begins in the
 same cycle is free. Clearing ``ENABLE`` stops the intake at ``rec_ready``
 within four ``clk`` cycles of the edge at which ``s_axi_bvalid`` rises; records already taken are
 processed and drained. The counters count in the ``clk`` domain and read as
-a value that they held during the read.
+a value that they held during the read. ``REC_COUNT`` and ``TILE_COUNT``
+include a transfer from the second ``clk`` edge after it.
 
 Resets
 ------
@@ -384,7 +392,8 @@ beat transferred on that edge or later in the tile is lost, and the fetcher
 and scheduler are expected to be reset with the engine. After ``rst_n``
 rises, the engine clears the whole store once, without sending beats, as
 soon as ``ENABLE`` is set, and ``rec_ready`` rises after that clear
-(``STATUS.READY``). A reset of ``rst_n`` alone leaves the AXI4-Lite
+(``STATUS.READY``). Once begun, the clear runs to its end whatever
+``ENABLE`` does. A reset of ``rst_n`` alone leaves the AXI4-Lite
 registers as they were, so with ``ENABLE`` still set the clear starts at
 once.
 
