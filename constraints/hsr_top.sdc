@@ -23,6 +23,23 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Skew window between the clocks at the engine's pins (Babahoyo-HSR integration
+# notes, Clocks): aclk reaches its pin from 50 ps before to 100 ps after clk.
+# Each path between the two clocks carries, on top of the uncertainty above,
+# the end of the window that binds its check: the late end for setup from aclk
+# to clk and for hold from clk to aclk, the early end for hold from aclk to clk
+# and for setup from clk to aclk. An inter-clock uncertainty replaces the
+# clocks' own on those paths only. A source latency with early and late values
+# would time the same ends, but OpenSTA removes no pessimism between a port
+# delay's reference pin and the capturing register, so every AXI4-Lite port
+# path would lose the whole window as well.
+set aclk_early 50
+set aclk_late 100
+set_clock_uncertainty -from aclk -to clk -setup [expr {30 + $aclk_late}]
+set_clock_uncertainty -from aclk -to clk -hold [expr {8 + $aclk_early}]
+set_clock_uncertainty -from clk -to aclk -setup [expr {30 + $aclk_early}]
+set_clock_uncertainty -from clk -to aclk -hold [expr {8 + $aclk_late}]
+
 # Mode
 # scan_en selects the scan path of every flop and opens every clock gate, so each mode holds it constant.
 if {$mode eq "func"} {

@@ -29,10 +29,13 @@ handoff: handoff-views
 	$(PYTHON) scripts/handoff/handoff.py --eval $(EVAL_OUT) --top $(TOP_OUT) --macro-lib $(MACRO_LIB) \
 	  --eval-run "$(EVAL_RUN_NUMBER)" --top-run "$(TOP_RUN_NUMBER)" --out $(HANDOFF_OUT)
 
-# Read back a small block whose TT Liberty is cut short, and a view whose check arcs were not derated
+# Read back a small block whose TT Liberty is cut short, a view whose check arcs
+# were not derated, and hand-off constraints that lost the skew window
 handoff-bad:
 	$(PYTHON) tests/cases/handoff_bad.py $(HANDOFF_BAD_OUT)
 	$(call expect_failure,handoff-bad,$(PYTHON) scripts/handoff/handoff.py \
 	  --views $(HANDOFF_BAD_OUT) --block handoff_block)
 	$(call expect_failure,handoff-arcs-bad,$(PYTHON) scripts/handoff/handoff.py \
 	  --arcs tests/cases/view_arcs_bad.lib --transition 150 --clocks clk)
+	$(call expect_failure,handoff-window-bad,$(PYTHON) scripts/handoff/handoff.py \
+	  --window tests/cases/window_bad.sdc)

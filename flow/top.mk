@@ -21,7 +21,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/procs.tcl flow/top/settings.t
 TOP_BACKEND := $(TOP_COMMON) flow/top/backend.tcl
 
 .PHONY: pictures top top-synth top-floorplan top-pins top-pdn top-place top-scan top-cts top-route \
-  top-finish top-eco top-views top-bumps top-signoff top-check top-check-bad top-early top-ci top-times clean-top FORCE
+  top-finish top-eco top-views top-bumps top-crossings top-signoff top-check top-check-bad top-early top-ci top-times clean-top FORCE
 
 top: top-finish
 top-synth: $(TOP_OUT)/1_synth.v
@@ -162,6 +162,16 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(TOP_OUT)/klayout.lyt $(TOP_GDS_
 # signoff/hsr_top.toml from the top's power grid whenever the outline changes
 top-bumps: $(TOP_OUT)/4_pdn.odb
 	env TOP_DB=$< SIGNOFF_TOML=signoff/hsr_top.toml $(OPENROAD) scripts/bump_sources.tcl
+
+# Worst slack of the paths between clk and aclk at each end of the skew
+# window, at SS and FF, on the routed top; a report, not a check
+top-crossings: $(TOP_OUT)/6_final.odb
+	@for corner in SS FF; do \
+	  env $(TOP_ENV) CROSSING_CORNER=$$corner $(OPENROAD) scripts/crossing_slack.tcl \
+	    > $(TOP_OUT)/reports/crossings_$$corner.log 2>&1 \
+	    || { echo "top-crossings: failed at $$corner, see $(TOP_OUT)/reports/crossings_$$corner.log"; exit 1; }; \
+	  grep '^crossings:' $(TOP_OUT)/reports/crossings_$$corner.log; \
+	done
 
 # Full sign-off of the top, in its own folder
 TOP_SIGNOFF_OUT ?= build/signoff/hsr_top

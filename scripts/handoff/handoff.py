@@ -319,6 +319,57 @@ def check_arcs(level):
                      "as the view stage derated it", fault)
 
 
+# The skew window between clk and aclk, which the top's constraints carry as
+# inter-clock uncertainty (Babahoyo-HSR integration notes, Clocks)
+WINDOW_CONSTRAINTS = "constraints/hsr_top.sdc"
+
+
+def window_uncertainty(path):
+    """{(from, to, check): ps} that the constraints give the paths between the clocks."""
+    text = Path(path).read_text()
+    found = {}
+    for name, pattern in (("setup", r"^set_clock_uncertainty -setup ([\d.]+) \[all_clocks\]$"),
+                          ("hold", r"^set_clock_uncertainty -hold ([\d.]+) \[all_clocks\]$"),
+                          ("early", r"^set aclk_early ([\d.]+)$"), ("late", r"^set aclk_late ([\d.]+)$")):
+        match = re.search(pattern, text, re.M)
+        if not match:
+            raise CannotRun(f"{path} gives no {name} value of the skew window between clk and aclk")
+        found[name] = float(match.group(1))
+    return {("aclk", "clk", "setup"): found["setup"] + found["late"],
+            ("aclk", "clk", "hold"): found["hold"] + found["early"],
+            ("clk", "aclk", "setup"): found["setup"] + found["early"],
+            ("clk", "aclk", "hold"): found["hold"] + found["late"]}
+
+
+def check_window_sdc(path, expected):
+    """The fault of one written SDC against the window, or None, and what was found."""
+    pattern = (r"^set_clock_uncertainty -(rise|fall)_from \[get_clocks \{(\w+)\}\] "
+               r"-(rise|fall)_to \[get_clocks \{(\w+)\}\]\s+-(setup|hold) ([\d.]+)$")
+    values = {}
+    for match in re.finditer(pattern, Path(path).read_text(errors="replace"), re.M):
+        key = (match.group(2), match.group(4), match.group(5))
+        values.setdefault(key, {})[(match.group(1), match.group(3))] = float(match.group(6))
+    found = "inter-clock uncertainty of " + "; ".join(f"{start} to {end} {check} {expected[(start, end, check)]:g} ps"
+                                                   for start, end, check in sorted(expected))
+    for key in sorted(expected):
+        edges = values.get(key, {})
+        if len(edges) != 4:
+            return f"{key[0]} to {key[1]} {key[2]}: {len(edges)} of 4 edge pairs carry an uncertainty", found
+        wrong = [value for value in edges.values() if abs(value - expected[key]) > 0.01]
+        if wrong:
+            return f"{key[0]} to {key[1]} {key[2]}: {wrong[0]:g} ps, not {expected[key]:g}", found
+    return None, found
+
+
+def check_window(level, expected):
+    for mode in MODES:
+        path = level.view("sdc", mode)
+        if not path.is_file():
+            continue
+        fault, found = check_window_sdc(path, expected)
+        level.result("sdc", mode, f"carries the skew window between clk and aclk, {found}", fault)
+
+
 def flow_setting(path, name):
     match = re.search(rf"^set {name} (\S+)$", (ROOT / path).read_text(), re.M)
     if not match:
@@ -576,6 +627,7 @@ def collect(args):
                                                             (top, top.view("spef")))
             for mode, log, job_env in write_constraints(level, spef, env, work)]
     run_constraint_jobs(jobs)
+    check_window(top, window_uncertainty(ROOT / WINDOW_CONSTRAINTS))
 
     # Read every view back
     evaluator.context_lefs = kit_lefs()
@@ -641,6 +693,15 @@ def check_arcs_case(args):
     return fault is None
 
 
+def check_window_case(args):
+    """Check one written SDC against the window of the constraints alone."""
+    if not args.window.is_file():
+        raise CannotRun(f"no SDC file {args.window}")
+    fault, found = check_window_sdc(args.window, window_uncertainty(args.constraints))
+    say(f"{args.window}: skew window, {found}: {'FAIL, ' + fault if fault else 'passed'}")
+    return fault is None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Collect, write and read back the hand-off views")
     parser.add_argument("--eval", type=Path, help="the partition's flow folder")
@@ -654,10 +715,15 @@ def main():
     parser.add_argument("--arcs", type=Path, help="check the derated arcs of this Liberty file alone")
     parser.add_argument("--transition", type=float, help="the input slew limit of --arcs, in ps")
     parser.add_argument("--clocks", default="clk", help="the clocks of --arcs, comma-separated")
+    parser.add_argument("--window", type=Path, help="check the skew window of this written SDC alone")
+    parser.add_argument("--constraints", type=Path, default=ROOT / WINDOW_CONSTRAINTS,
+                        help="the constraints whose window --window must carry")
     args = parser.parse_args()
     started = time.time()
     try:
-        if args.arcs:
+        if args.window:
+            passed = check_window_case(args)
+        elif args.arcs:
             if args.transition is None:
                 parser.error("give --transition with --arcs")
             passed = check_arcs_case(args)
