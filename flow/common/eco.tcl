@@ -161,8 +161,9 @@ proc eco_clear_markers {report prefix} {
 # or stalls at hundreds of markers, so it gets ten. It can also stop on a pin
 # without an access point (DRT-1231) beside a new cell: the wires of every net
 # on that cell come off and it runs again, three times at most. Markers left
-# after that send every signal net back to its guides for a full route, which
-# the first route of the level passed.
+# after that go through the marker rounds when they are few, and many send
+# every signal net back to its guides for a full route, which the first route
+# of the level passed.
 proc eco_route {prefix full_iterations failed_db} {
   set block [ord::get_db_block]
   set full 0
@@ -213,6 +214,21 @@ proc eco_route {prefix full_iterations failed_db} {
       continue
     }
 
+    # A few markers: route their nets away around the rest
+    # A marker that the first route left beside a supply strap (net2390 on M6
+    # in run 53's first build) stays in the changed-net attempt, whose nets do
+    # not include it, and it stayed through a full route of every net, which
+    # then failed the stage. A marker that the rounds leave is left in the
+    # report for sign-off's DRC to judge, as after a route with nothing to
+    # repair. Hundreds of markers still go to a full route.
+    if {!$failed && $markers <= 10} {
+      if {![catch {eco_clear_markers ${prefix}_drc.rpt ${prefix}_attempt$attempt} left]} {
+        puts "eco: attempt $attempt and its marker rounds left $left markers"
+        return
+      }
+      puts "eco: the marker rounds after attempt $attempt stopped: $left"
+    }
+
     # Route every signal net again from its guides
     set nets [lmap net [$block getNets] {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
     puts "eco: attempt $attempt left $markers markers, routing all [eco_clear_wires $nets] nets again"
@@ -224,12 +240,13 @@ proc eco_route {prefix full_iterations failed_db} {
 # Takes -design to repair slew and capacitance (-slew_margin in percent),
 # -setup and -hold (0 leaves either to a later stage), -setup_margin, -hold_margin,
 # -utilization, -fill (cells), -prefix (of the reports), -iterations (of a
-# full route) and -failed (database written when the route fails). Unchanged
+# full route), -failed (database written when the route fails) and -markers
+# (a router report whose nets are routed again with the changed ones). Unchanged
 # cells are locked while the new and resized ones are legalized, so the
 # routed neighbourhood stays.
 proc eco_repair_and_route {args} {
   array set option {-design 0 -slew_margin 0 -setup 1 -hold 1 -setup_margin 0 -hold_margin 0 \
-    -utilization 100 -fill {} -prefix eco -iterations 64 -failed eco_failed.odb}
+    -utilization 100 -fill {} -prefix eco -iterations 64 -failed eco_failed.odb -markers {}}
   array set option $args
   set block [ord::get_db_block]
   set snapshot [eco_snapshot]
@@ -307,6 +324,14 @@ proc eco_repair_and_route {args} {
 
   # Route the nets on changed cells again
   set touched [eco_touched_nets $snapshot]
+  if {$option(-markers) ne "" && [eco_markers $option(-markers)] > 0} {
+    set names [lmap net $touched {$net getName}]
+    foreach net [eco_marker_nets $option(-markers)] {
+      if {[$net getName] ni $names} {
+        lappend touched $net
+      }
+    }
+  }
   puts "eco: [llength $touched] nets to route, [eco_clear_wires $touched] of them had wires"
   global_route -end_incremental -congestion_report_file $option(-prefix)_congestion.rpt
   eco_route $option(-prefix) $option(-iterations) $option(-failed)

@@ -35,7 +35,8 @@ set eco_slew_margin 10
 if {$setup < 0 || $hold < $hold_margin || $electrical > 0} {
   eco_repair_and_route -design [expr {$electrical > 0}] -slew_margin $eco_slew_margin \
     -setup_margin $setup_margin -hold_margin $hold_margin -fill $fill_cells \
-    -prefix $reports/11_eco -iterations $route_end_iteration -failed $out/11_eco_failed.odb
+    -prefix $reports/11_eco -iterations $route_end_iteration -failed $out/11_eco_failed.odb \
+    -markers $reports/10_route_drc.rpt
   check_supply_pins
 } else {
   puts "eco: nothing to repair"
