@@ -128,10 +128,31 @@ Clocks
      - every rising edge coincides with a rising edge of ``clk``
 
 The engine has no synchronizer between the two clocks. Paths between them
-are timed as synchronous paths, so the two clocks must keep their phase, and
-their skew at the engine's pins enters those paths. The constraints carry
-30 ps of setup and 8 ps of hold uncertainty on both clocks. In ``shift``
-both clocks run from one waveform.
+are timed as synchronous paths, so the two clocks must keep their phase at
+the engine's pins. ``aclk`` may reach its pin from **50 ps before to 100 ps
+after** ``clk`` reaches its pin, at every corner and in both modes, and
+sign-off times every path between the clocks at both ends of that window
+(the design as a whole is not signed off; see Open items). A divide-by-two
+register on the core clock meets it: the kit's ``DFFHQNx1_ASAP7_75t_L``
+takes 43 ps at FF and 84 ps at SS from its clock to its output into 5.5 fF,
+which leaves 57 ps at FF and 16 ps at SS for the mismatch of the two trees.
+
+The paths between the clocks run from ``CTRL.ENABLE``, ``CLEAR_DEPTH`` and
+``CLEAR_TAG`` to their core copies, and from the four counters and
+``STATUS`` through the read select into ``s_axi_rdata``. The constraints
+carry 30 ps of setup and 8 ps of hold uncertainty on both clocks, and on
+the paths between them the end of the window that binds each check, as an
+inter-clock uncertainty: 130 ps of setup and 58 ps of hold from ``aclk`` to
+``clk``, 80 ps of setup and 108 ps of hold from ``clk`` to ``aclk``. The
+constraints handed off from the build of commit 344a217 (runs 52 and 53)
+carry the same values, and the hand-off read-back checks them; those of
+release 1.0 predate the window and do not. These register-to-register
+paths are in no timing view of ``hsr_top``, which holds port arcs only.
+In the build of commit 344a217 (run 53) every path between the clocks meets its
+check at both ends of the window at SS and FF, in the flow's extraction
+(``make top-crossings``): the worst hold is +22.4 ps at the early end and
++39.3 ps at the late end, both at FF, and the worst setup +140.4 ps at the
+early end at SS. In ``shift`` both clocks run from one waveform.
 
 Every input, the clock ports too, is left undriven in the timing views,
 because your clock tree and your drivers drive them, and a driver in the
@@ -430,6 +451,14 @@ signed off, also with ``--release``. The design as a whole is not: the miss
 below stands in the sign-off pending list, and ``--release`` fails the top
 on it.
 
+The build of the skew window (runs 52 and 53, commit 344a217, record
+*Skew window between clk and aclk*) is not a release. Its
+partition is the same and signed off; its top fails sign-off on one M6
+spacing miss (``M6.S.1``) between ``VDD`` and the record net ``net2390`` at
+(102.54, 525.93) um, at the M6 pad of the supply via stack beside tag
+macro ``u_store_0.u_tag_1``, which both the routing and the DRC check
+find, besides the goal below.
+
 .. list-table::
    :header-rows: 1
 
@@ -449,5 +478,6 @@ repair round, its sign-off setup came out between +15.0 ps (a clean build
 of commit d62e649) and +29.2 ps (run 49), and its hold between +0.5 ps (the
 same build) and +12.7 ps (run 49). The round now repairs every route to
 10 ps of hold, and run 51 reads setup +24.1 ps and hold +7.3 ps at SS
-(+10.0 ps at FF). Flat timing across the hierarchy passes on run 51 with
-run 50 (setup +10.7 ps, hold +6.1 ps).
+(+10.0 ps at FF); run 53, with the skew window, reads setup +21.3 ps and
+hold +21.4 ps at SS (+13.4 ps at FF). Flat timing across the hierarchy
+passes on run 51 with run 50 (setup +10.7 ps, hold +6.1 ps).

@@ -72,7 +72,10 @@ Clocks and modes
 ``clk`` (1.0 GHz) and ``aclk`` (500 MHz) come from one source with a fixed
 phase, and every rising edge of ``aclk`` coincides with a rising edge of
 ``clk``. Paths between the two clocks are timed as ordinary synchronous
-paths, and the design has no synchronizer and no asynchronous crossing. Both
+paths, and the design has no synchronizer and no asynchronous crossing. The
+constraints give each of them the end of the skew window between the clocks
+at the engine's pins (*Babahoyo-HSR integration notes*, Clocks) that binds
+its check, as an inter-clock uncertainty. Both
 resets are synchronous, because no ASAP7 scan flop has an asynchronous reset.
 
 .. list-table::
@@ -599,7 +602,7 @@ is distributed north and south along the spine to the partition pins, the top
 registers and the macro clock pins, which are taken off ahead of the others
 as described under Macros. ``aclk`` serves only the AXI registers at the
 north end. Skew between the two clocks at the crossing registers is closed by
-timing.
+timing, with the skew window at the pins in the constraints.
 
 The top carries its mesh on M8 and M9 and joins it to the partition M5
 straps and to the macros' M4 supply pins by via stacks and short straps. The

@@ -636,3 +636,43 @@ table.
      - 104192
      - 2e4e83a built, 79e80b9 signed off
      - *Release 1.0: the release build*
+   * - 52
+     - ``hsr_eval``
+     - skew-window build (not a release): clean-checkout ``make signoff``,
+       the partition of release 1.0 again; SIGNOFF PASS, also with ``--release``
+     - +10.7
+     - 0
+     - +6.1
+     - 0
+     - 0 (router and deck)
+     - 7842.7
+     - 20ce768
+     - *Skew window between clk and aclk*
+   * - 53
+     - ``hsr_top``
+     - skew-window build (not a release): the skew window between ``clk``
+       and ``aclk`` in the constraints; the first repair round failed on a route marker that
+       a full route kept, the second (344a217) left 4 router markers to
+       sign-off; SIGNOFF FAIL on routing and DRC (one M6 spacing miss) with
+       the bubbles goal open
+     - +21.3
+     - 0
+     - +21.4 (SS), +13.4 (FF)
+     - 0
+     - 1 (router and deck, M6 at 102.54, 525.93)
+     - 104251
+     - 20ce768 built, 344a217 round and sign-off
+     - *Skew window between clk and aclk*
+   * - 54
+     - ``hsr_top``
+     - release 1.0 (6191546) rebuilt on this machine beside run 53, for
+       the crossing figures before the window; finished, not signed off
+       (flow: setup +17.7 ps, hold +9.2 ps)
+     - +17.7 (flow)
+     - 0
+     - +9.2 (flow)
+     - 0
+     - 0 (router)
+     -
+     - 6191546
+     - *Skew window between clk and aclk*

@@ -29,15 +29,15 @@ hsr_top,bench_same_block_bubbles,3
 hsr_top,bench_samples_per_cycle,64
 hsr_top,bench_sustained_end_ns,2417
 hsr_top,bench_sustained_start_ns,881
-hsr_top,cell_area_um2,3272
+hsr_top,cell_area_um2,3385.14
 hsr_top,core_area_um2,137571
 hsr_top,die_area_um2,137691
 hsr_top,excepted_endpoints,368
 hsr_top,exceptions,4
-hsr_top,hold_slack_ns,0.012718
+hsr_top,hold_slack_ns,0.013397
 hsr_top,period_ns,1
-hsr_top,power_mw,142.743
-hsr_top,setup_slack_ns,0.029194
+hsr_top,power_mw,143.016
+hsr_top,setup_slack_ns,0.021272
 hsr_top,synth_cells,6863
 hsr_top,timed_endpoints,29082
-hsr_top,wire_length_um,782155
+hsr_top,wire_length_um,774598
