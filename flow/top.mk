@@ -21,7 +21,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/procs.tcl flow/top/settings.t
 TOP_BACKEND := $(TOP_COMMON) flow/top/backend.tcl
 
 .PHONY: pictures top top-synth top-floorplan top-pins top-pdn top-place top-scan top-cts top-route \
-  top-finish top-eco top-views top-bumps top-crossings top-signoff top-check top-check-bad top-early top-ci top-times clean-top FORCE
+  top-finish top-eco top-clear top-views top-bumps top-crossings top-signoff top-check top-check-bad top-early top-ci top-times clean-top FORCE
 
 top: top-finish
 top-synth: $(TOP_OUT)/1_synth.v
@@ -33,6 +33,7 @@ top-scan: $(TOP_OUT)/6_scan.odb
 top-cts: $(TOP_OUT)/8_repair.odb
 top-route: $(TOP_OUT)/10_route.odb
 top-eco: $(TOP_OUT)/11_eco.odb
+top-clear: $(TOP_OUT)/11_clear.odb
 top-finish: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds top-views
 top-views: $(TOP_OUT)/views/hsr_top.lef $(foreach corner,ss tt ff,$(TOP_OUT)/views/hsr_top_$(corner).lib)
 
@@ -117,7 +118,19 @@ $(TOP_OUT)/11_eco.hash: $(TOP_OUT)/10_route.odb FORCE
 	@$(STAMP) $@ $< $(TOP_CORNER_VIEWS) $(TOP_SDC) flow/top/11_eco.tcl flow/common/eco.tcl $(TOP_BACKEND)
 
 $(TOP_OUT)/11_eco.odb: $(TOP_OUT)/11_eco.hash
+	@rm -f $(TOP_OUT)/reports/11_eco_*
 	@$(RUN) top-eco $(TOP_LOGS)/11_eco.log env $(TOP_ENV) $(OPENROAD) flow/top/11_eco.tcl
+
+# Signal nets of markers beside supply shapes, global-routed again around
+# them and routed (run 53 left one M6 spacing marker at a via stack's pad)
+$(TOP_OUT)/11_clear.hash: $(TOP_OUT)/11_eco.odb FORCE
+	@$(STAMP) $@ $< flow/top/11_clear.tcl flow/common/eco.tcl $(TOP_BACKEND)
+
+$(TOP_OUT)/11_clear.odb: $(TOP_OUT)/11_clear.hash
+	@rm -f $(TOP_OUT)/11_clear_guides.txt $(TOP_OUT)/reports/11_clear_*
+	@$(RUN) top-clear-guides $(TOP_LOGS)/11_clear_guides.log \
+	  env $(TOP_ENV) CLEAR_STEP=guides $(OPENROAD) flow/top/11_clear.tcl
+	@$(RUN) top-clear $(TOP_LOGS)/11_clear.log env $(TOP_ENV) CLEAR_STEP=route $(OPENROAD) flow/top/11_clear.tcl
 
 # Final database, netlist, parasitics, abstract and constraints
 # The repair round runs between the route and the finish (TOP_ECO=0 leaves
@@ -126,7 +139,7 @@ $(TOP_OUT)/11_eco.odb: $(TOP_OUT)/11_eco.hash
 # them clean in 26 minutes and met hold (run 44). Where the routed top meets
 # setup and hold, the round only routes away any marker left by the route.
 TOP_ECO ?= 1
-TOP_FINAL_SOURCE := $(if $(filter 0,$(TOP_ECO)),10_route,11_eco)
+TOP_FINAL_SOURCE := $(if $(filter 0,$(TOP_ECO)),10_route,11_clear)
 
 $(TOP_OUT)/12_final.hash: $(TOP_OUT)/$(TOP_FINAL_SOURCE).odb FORCE
 	@$(STAMP) $@ $< $(TOP_CORNER_VIEWS) $(TOP_SDC) flow/top/12_final.tcl $(TOP_BACKEND)

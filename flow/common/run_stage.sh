@@ -12,7 +12,7 @@ start=$(date +%s)
 "$@" > "$log" 2>&1 &
 tool=$!
 tail -n +1 --pid=$tool -f "$log" | grep --line-buffered -E \
-  '^(synth|floorplan|pins|pdn|scan|place|cts|repair|grt|route|eco|finish|views|constraints|supply|reports|cells):|^(worst slack|tns)|ERROR|^Error' || true
+  '^(synth|floorplan|pins|pdn|scan|place|cts|repair|grt|route|eco|clear|finish|views|constraints|supply|reports|cells):|^(worst slack|tns)|ERROR|^Error' || true
 wait $tool
 status=$?
 seconds=$(( $(date +%s) - start ))
