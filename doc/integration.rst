@@ -144,15 +144,15 @@ carry 30 ps of setup and 8 ps of hold uncertainty on both clocks, and on
 the paths between them the end of the window that binds each check, as an
 inter-clock uncertainty: 130 ps of setup and 58 ps of hold from ``aclk`` to
 ``clk``, 80 ps of setup and 108 ps of hold from ``clk`` to ``aclk``. The
-constraints handed off from the build of commit 344a217 (runs 52 and 53)
-carry the same values, and the hand-off read-back checks them; those of
-release 1.0 predate the window and do not. These register-to-register
-paths are in no timing view of ``hsr_top``, which holds port arcs only.
-In the build of commit 344a217 (run 53) every path between the clocks meets its
-check at both ends of the window at SS and FF, in the flow's extraction
-(``make top-crossings``): the worst hold is +22.4 ps at the early end and
-+39.3 ps at the late end, both at FF, and the worst setup +140.4 ps at the
-early end at SS. In ``shift`` both clocks run from one waveform.
+constraints handed off with release 1.1 (runs 52 and 55) carry the same
+values, and the hand-off read-back checks them; those of release 1.0
+predate the window and do not. These register-to-register paths are in no
+timing view of ``hsr_top``, which holds port arcs only. In release 1.1
+(run 55) every path between the clocks meets its check at both ends of the
+window at SS and FF, in the flow's extraction (``make top-crossings``): the
+worst hold is +22.2 ps at the early end and +38.9 ps at the late end, both
+at FF, and the worst setup +140.4 ps at the early end at SS. In ``shift``
+both clocks run from one waveform.
 
 Every input, the clock ports too, is left undriven in the timing views,
 because your clock tree and your drivers drive them, and a driver in the
@@ -160,12 +160,14 @@ view would be counted into its arcs. The engine's own tree, from each clock pin 
 registers, is inside the views. The macro clock pins are taken off that tree
 about 60 ps ahead of the partition registers, so that the macro inputs meet
 their hold without delay cells. Each branch carries repeaters from the clock
-port to its macros. In the release build (run 51) the tree stage leaves a
+port to its macros. In release 1.0's build (run 51) the tree stage leaves a
 lead of 41.3 ps at SS, and the repair that follows it leaves 96.9 ps at SS
-and 68.7 ps at FF. The detailed route moves the macro clock pins later
+and 68.7 ps at FF, the same as after the repair of run 53, whose tree
+release 1.1 keeps. The detailed route moves the macro clock pins later
 than global route estimates them (by 15, 25 and 29 ps in runs 33, 37 and
 38), so global route repairs the macro inputs' hold with a 45 ps allowance
-for it, and every macro input meets hold in run 51's sign-off. The
+for it, and every macro input meets hold in the sign-off of runs 51 and
+55. The
 partition's budgets for the macros' read data take the lead as one window
 at every corner: the data arrives 70.5 to 172.8 ps after the partition's
 mean clock arrival. You see the lead only as part of the
@@ -445,19 +447,18 @@ and the whole engine. Sign-off counts 1.2 mW for each of the 40 macros
 Open items
 ----------
 
-The views of release 1.0 come from runs 50 and 51, the release build of
-commit 79e80b9 (record *Release 1.0: the release build*). The partition is
+The views of release 1.1 come from runs 52 and 55, the release build of
+commit 228e640 (record *Release 1.1: the skew window*). The partition is
 signed off, also with ``--release``. The design as a whole is not: the miss
 below stands in the sign-off pending list, and ``--release`` fails the top
-on it.
+on it. Release 1.1 differs from release 1.0 in the skew window, whose hold
+ends brought more hold buffers, and so in the top's layout from its clock
+tree on; its partition is release 1.0's.
 
-The build of the skew window (runs 52 and 53, commit 344a217, record
-*Skew window between clk and aclk*) is not a release. Its
-partition is the same and signed off; its top fails sign-off on one M6
-spacing miss (``M6.S.1``) between ``VDD`` and the record net ``net2390`` at
-(102.54, 525.93) um, at the M6 pad of the supply via stack beside tag
-macro ``u_store_0.u_tag_1``, which both the routing and the DRC check
-find, besides the goal below.
+The first build of the skew window (runs 52 and 53, commit 344a217, record
+*Skew window between clk and aclk*) was not a release: its top failed
+sign-off on one M6 spacing miss between ``VDD`` and ``net2390``, which the
+clear stage of release 1.1 routed away.
 
 .. list-table::
    :header-rows: 1
@@ -478,6 +479,6 @@ repair round, its sign-off setup came out between +15.0 ps (a clean build
 of commit d62e649) and +29.2 ps (run 49), and its hold between +0.5 ps (the
 same build) and +12.7 ps (run 49). The round now repairs every route to
 10 ps of hold, and run 51 reads setup +24.1 ps and hold +7.3 ps at SS
-(+10.0 ps at FF); run 53, with the skew window, reads setup +21.3 ps and
-hold +21.4 ps at SS (+13.4 ps at FF). Flat timing across the hierarchy
-passes on run 51 with run 50 (setup +10.7 ps, hold +6.1 ps).
+(+10.0 ps at FF); run 55 (release 1.1), with the skew window, reads setup
++21.3 ps and hold +21.5 ps at SS (+13.0 ps at FF). Flat timing across the
+hierarchy passes on run 55 with run 52 (setup +10.7 ps, hold +6.1 ps).

@@ -234,5 +234,5 @@ pictures: $(EVAL_OUT)/6_final.odb $(TOP_OUT)/6_final.odb
 	klayout -zz -r scripts/unit_picture.py -rd def_file=$(EVAL_OUT)/6_final.def \
 	  -rd lef_files=$(ASAP7_LEFS) -rd out=$(PICTURE_OUT)/hsr_eval_units.png -rd width=160
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(TOP_OUT)/6_final.def \
-	  -rd lef_files=$(ASAP7_LEFS),$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef,$(EVAL_VIEWS)/hsr_eval.lef \
+	  -rd lef_files=$(ASAP7_LEFS),$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef,$(abspath $(EVAL_VIEWS))/hsr_eval.lef \
 	  -rd hide=M7,M8,M9,V7,V8 -rd out=$(PICTURE_OUT)/hsr_top_routed.png -rd width=220

@@ -676,3 +676,19 @@ table.
      -
      - 6191546
      - *Skew window between clk and aclk*
+   * - 55
+     - ``hsr_top``
+     - release 1.1: run 53's databases through the repair round, then the
+       clear stage, which routed ``net2390`` off the via stack's M6 pad
+       with no marker left, and the finish; SIGNOFF OPEN on the bubbles
+       goal alone, ``--release`` FAIL on it alone; every own check and the
+       hand-off read-back pass. The partition of run 52 passed
+       ``--release`` again at 228e640
+     - +21.3
+     - 0
+     - +21.5 (SS), +13.0 (FF)
+     - 0
+     - 0 (router and deck)
+     - 104251
+     - 228e640
+     - *Release 1.1: the skew window*

@@ -312,12 +312,11 @@ What failed and what was not run
 * The first repair round, as above; the build's sign-off steps ran outside
   the first ``make signoff``.
 * The top's sign-off fails on the M6 spacing miss at (102.54, 525.93) um,
-  so this build is not a release. Not tried: an ECO on the routed database
-  that keeps ``net2390`` off the via stack's M6 pad, for example a routing
-  blockage around the pad while the net is routed again, or a move of its
-  driver ``load_slew2390``; either needs the top's finish and sign-off
-  again.
-* ``signoff run --release`` at the top, for the reason above.
+  so this build is not a release. The clear stage, added after it (commit
+  228e640), gave ``net2390`` new guides clear of the via stack's M6 pad and
+  routed it on this build's databases with no marker left; that build,
+  run 55, is release 1.1 (record *Release 1.1: the skew window*).
+* ``signoff run --release`` at the top of run 53, for the reason above.
 * Not run: the crossing figures on sign-off's own extraction (the report
   reads the flow's), and the window in ``shift``, which the constraints
   carry and sign-off times, but which the report does not read.

@@ -9,29 +9,32 @@ of the tile sends the tags to the pixel scheduler as 256-bit beats. It is
 built on ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, with configuration and
 status behind AXI4-Lite at 500 MHz.
 
-<img src="runs/hsr_top_routed.png" width="110" alt="hsr_top routed (run 53): partitions west and east, the macro spine and the centre strip">
+<img src="runs/hsr_top_routed.png" width="110" alt="hsr_top routed (run 55): partitions west and east, the macro spine and the centre strip">
 
-Release 1.0 (runs 50 and 51, record *Release 1.0: the release build*) is
-the last release: handed off, partition SIGNOFF PASS, top SIGNOFF OPEN on
-the same-block bubbles goal alone, so not signed off.
+Release 1.1 (runs 52 and 55, record *Release 1.1: the skew window*) is the
+last release: handed off, partition SIGNOFF PASS, also with `--release`,
+top SIGNOFF OPEN on the same-block bubbles goal alone, so not signed off.
 
-Since then the top's constraints carry a skew window between `clk` and
-`aclk` at the engine's pins: `aclk` may arrive from 50 ps before to 100 ps
-after `clk` (*Babahoyo-HSR integration notes*, Clocks), and every path
-between the clocks is timed at both ends of it. The build of that change
-(runs 52 and 53, record *Skew window between clk and aclk*) is **not a
-release**. It ran `make signoff` from a clean checkout of
-commit 20ce768; the top's repair round failed there on a router marker
-that a full route kept, and the round, the top's finishing stages and its
-sign-off ran again at commit 344a217, which changes only the round. The
-partition is SIGNOFF PASS (setup +10.7 ps at SS, hold +6.1 ps), also with
-`--release`. The top is **SIGNOFF FAIL**, 26 checks passed: routing and DRC each find one M6 spacing miss between `VDD` and `net2390` at (102.54, 525.93) um, where a record net passes the M6 pad of the supply via stack at the east edge of tag macro `u_store_0.u_tag_1`, which the route left and the repair round's marker rounds did not clear; the same-block bubbles goal stays open. Slack, LVS, IR drop (1.80% on VDD, 1.73% on VSS), electrical and the rest pass: setup +21.3 ps at SS, hold +21.4 ps at SS and +13.4 ps at FF. Every path between the clocks meets its check at
-both ends of the window at SS and FF (worst hold +22.4 ps, worst setup
-+140.4 ps, `make top-crossings`); release 1.0, rebuilt, missed the hold by
-up to 74.7 ps at the late end. Every own check passes, flat timing across
-the hierarchy among them (setup +10.7 ps, hold +6.1 ps), and `make handoff` passes its
-read-back, with the window in each handed-off SDC. The design is not
-signed off.
+Its top's constraints carry a skew window between `clk` and `aclk` at the
+engine's pins: `aclk` may arrive from 50 ps before to 100 ps after `clk`
+(*Babahoyo-HSR integration notes*, Clocks), and every path between the
+clocks is timed at both ends of it (record *Skew window between clk and
+aclk*). The first build of that change (runs 52 and 53) failed the top's
+sign-off on one M6 spacing miss between `VDD` and `net2390`, where a record
+net crossed the M6 pad of a supply via stack beside tag macro
+`u_store_0.u_tag_1`, which the route left. A clear stage after the repair
+round now gives the nets of the router's last markers new guides, with no
+capacity on the marker's layer around the supply shapes that the markers
+name, and routes them again; on run 53's databases it moved `net2390` off
+the stack and left no marker (run 55). The top then passes 29 checks,
+routing and DRC among them: setup +21.3 ps at SS, hold +21.5 ps at SS and
++13.0 ps at FF, IR drop 1.80% on VDD and 1.73% on VSS. Every path between
+the clocks meets its check at both ends of the window at SS and FF (worst
+hold +22.2 ps, worst setup +140.4 ps, `make top-crossings`); release 1.0,
+rebuilt, missed the hold by up to 74.7 ps at the late end. Every own check
+passes, flat timing across the hierarchy among them (setup +10.7 ps, hold
++6.1 ps), and `make handoff` passes its read-back, with the window in each
+handed-off SDC. The design is not signed off.
 
 The RTL is frozen at commit f724a44, the RTL of runs 11 and 12. The die outline that the plan's utilization gives is
 220.860 x 623.430 um (137,691 um2) for the top and 76.194 x 149.580 um for
@@ -48,6 +51,7 @@ stacks*). The partition RTL is unchanged.
 |---|---|---|---|---|
 | 1.0 | 79e80b9 (built from 2e4e83a, the same flow) | partition SIGNOFF PASS (run 50), top SIGNOFF OPEN (run 51) | partition SIGNOFF PASS, top SIGNOFF FAIL on the goal alone | same-block bubbles, 3 against at most 1 |
 | none (skew-window build, not a release) | 344a217 (built from 20ce768) | partition SIGNOFF PASS (run 52), top SIGNOFF FAIL on routing and DRC (run 53) | partition SIGNOFF PASS; top not run | one M6 spacing miss at (102.54, 525.93) um; same-block bubbles, 3 against at most 1 |
+| 1.1 | 228e640 (the stages up to the repair round are run 53's, whose input hashes 228e640 matches; the rest built, signed off and handed off there) | partition SIGNOFF PASS (run 52), top SIGNOFF OPEN (run 55) | partition SIGNOFF PASS, top SIGNOFF FAIL on the goal alone | same-block bubbles, 3 against at most 1 |
 
 A release is built from its commit by `make signoff`, then `make handoff`
 and `signoff run --release` at each level. The views of each release are
@@ -58,7 +62,7 @@ listed in its hand-off manifest.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Sustained rate | at least 63.5 samples a cycle | 64.0 | bench `+test=sustained` on RTL; the routed partition passes sign-off gate-level simulation |
-| Same-block bubbles | at most 1 | FAIL: 3 in the corner scene, 0 in the hazard scene. One-block triangles that pass the sample test in several block rows take one idle cycle a row beyond the first, 3 for the triangle of finding R25 (*Design review*); corners reaching a neighbour give 2. Three attempts have not closed it (the last, block skip by pairs, gave 1 on the earlier scenes but did not fit the outline) | bench `+test=hazard` and `+test=corner`, run 53; run 40 |
+| Same-block bubbles | at most 1 | FAIL: 3 in the corner scene, 0 in the hazard scene. One-block triangles that pass the sample test in several block rows take one idle cycle a row beyond the first, 3 for the triangle of finding R25 (*Design review*); corners reaching a neighbour give 2. Three attempts have not closed it (the last, block skip by pairs, gave 1 on the earlier scenes but did not fit the outline) | bench `+test=hazard` and `+test=corner`, runs 53 and 55; run 40 |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition and top pass their bars (runs 29 and 28); the 6 survivors of the earlier draws change no engine output, with the reasoning in *Babahoyo-HSR specification*, Verification | sign-off `mutants` on RTL |
 | Line and branch coverage | at least 90% | 100% at both levels | sign-off `coverage` on RTL |
 | Control outputs known after reset | none unknown | none unknown in 967 cycles | `make check-xprop` on RTL |
@@ -70,21 +74,21 @@ listed in its hand-off manifest.
 | Scan chains | at most 350 flops | partition 22 chains, longest 326, all 22 shift (run 29); top chains shifted through the hierarchy (run 28 with run 29) | `make check-scan`, `make check-scan-top` |
 | SLVT share | at most 28% | partition 7.5% (run 29, with 10 RVT cells); `make check-vt` passes on run 28 with run 29 | `make check-vt` |
 | Flops behind clock gates | at least 92% | `make check-gating` passes on run 28 with run 29 | `make check-gating` |
-| Idle power at TT | at most 15% of full load | 3.5% (estimate, gate-level simulation of the final netlists) | runs 52 and 53 (3.5% in runs 45, 46, 48, 49 and 51), `make check-power` |
-| Partial-load power at TT | at most 45% of full load | 24.8% (estimate, as above) | runs 52 and 53 (24.7% in runs 50 and 51), `make check-power` |
+| Idle power at TT | at most 15% of full load | 3.5% (estimate, gate-level simulation of the final netlists) | runs 52 and 55 (3.5% in runs 45, 46, 48, 49, 51 and 53), `make check-power` |
+| Partial-load power at TT | at most 45% of full load | 24.8% (estimate, as above) | runs 52 and 55 (24.8% in run 53, 24.7% in runs 50 and 51), `make check-power` |
 | Top channels | at most 10 um | 9.99 um to the spine, 8.10 um between partitions | run 12 |
 | Macro clock lead at FF | about 60 ps | 68.7 ps at FF and 96.9 ps at SS after the repair stage; every macro input meets hold in sign-off with the 45 ps allowance at global route | run 53 (as run 51) |
-| Top setup and hold | 0 ps | met: setup +21.3 ps at SS (`prim_valid_reg` into `u_eval_7/prim_valid`), hold +21.4 ps at SS and +13.4 ps at FF (`clr_addr[1]_reg` into `u_eval_1`) after the repair round. Over the clean builds with the round, setup +15.0 ps (a clean build of d62e649) to +29.2 ps (run 49), hold +0.5 ps (the same build) to +13.4 ps (run 53); the round repairs every route to 10 ps of hold | run 53 (not a release) |
-| Skew window between `clk` and `aclk` at the pins | `aclk` from 50 ps before to 100 ps after `clk` (*Babahoyo-HSR integration notes*, Clocks) | met at both ends at SS and FF: worst hold +22.4 ps (FF, early end, `clear_tag[9]` into its core copy) and +39.3 ps (FF, late end, `tile_count[31]` into `s_axi_rdata`), worst setup +140.4 ps (SS, early end); release 1.0, rebuilt, missed hold by 37.7 ps at the early end and 74.7 ps at the late end, both at FF | run 53, `make top-crossings` (the flow's extraction); sign-off times each check at the end that binds it |
-| Top IR drop, routing, DRC, slew | at most 2%, clean, slew at most 320 ps | FAIL on routing and DRC: one M6 spacing miss (`M6.S.1`, 32 nm) between `VDD` and `net2390` at (102.54, 525.93) um, at the M6 pad of the supply via stack by tag macro `u_store_0.u_tag_1`; IR 1.80% on VDD and 1.73% on VSS; slew met, worst 0.310 ns at SS. Release 1.0 (run 51) routed and passed DRC clean | run 53 |
-| Flat timing across the hierarchy | 0 ps | PASS: setup +10.7 ps, hold +6.1 ps in both modes, the port registers 33.0 ps from the mean (limit 50), with the skew window in the constraints | `make check-flat` on run 53 with run 52 (as on run 51 with run 50) |
-| Sign-off at both levels | SIGNOFF PASS | partition PASS (run 52); top SIGNOFF FAIL, 26 passed, on routing and DRC (the M6 miss), with the same-block bubbles goal open: not signed off. Release 1.0's top was SIGNOFF OPEN on the goal alone (run 51) | runs 52 and 53 |
+| Top setup and hold | 0 ps | met: setup +21.3 ps at SS (`prim_valid_reg` into `u_eval_7/prim_valid`), hold +21.5 ps at SS and +13.0 ps at FF (`scan_in[51]` into `u_eval_2/scan_in[7]`) after the repair round and the clear stage. Over the clean builds with the round, setup +15.0 ps (a clean build of d62e649) to +29.2 ps (run 49), hold +0.5 ps (the same build) to +13.4 ps (run 53); the round repairs every route to 10 ps of hold | run 55 (release 1.1) |
+| Skew window between `clk` and `aclk` at the pins | `aclk` from 50 ps before to 100 ps after `clk` (*Babahoyo-HSR integration notes*, Clocks) | met at both ends at SS and FF: worst hold +22.2 ps (FF, early end, `clear_tag[9]` into its core copy) and +38.9 ps (FF, late end, `tile_count[31]` into `s_axi_rdata`), worst setup +140.4 ps (SS, early end); release 1.0, rebuilt, missed hold by 37.7 ps at the early end and 74.7 ps at the late end, both at FF | run 55, `make top-crossings` (the flow's extraction); sign-off times each check at the end that binds it |
+| Top IR drop, routing, DRC, slew | at most 2%, clean, slew at most 320 ps | pass: no router marker, no DRC marker in the 290 of 1,449 windows that the deck ran on; IR 1.80% on VDD and 1.73% on VSS; slew met, worst 0.310 ns at SS. Run 53 failed routing and DRC on one M6 spacing miss (`M6.S.1`) between `VDD` and `net2390`, which the clear stage routed away | run 55 |
+| Flat timing across the hierarchy | 0 ps | PASS: setup +10.7 ps, hold +6.1 ps in both modes, the port registers 33.0 ps from the mean (limit 50), with the skew window in the constraints | `make check-flat` on run 55 with run 52 (as on run 53, and on run 51 with run 50) |
+| Sign-off at both levels | SIGNOFF PASS | partition PASS (run 52, also with `--release`); top SIGNOFF OPEN, 29 passed, on the same-block bubbles goal alone: not signed off. Run 53 failed routing and DRC; release 1.0's top was SIGNOFF OPEN on the goal alone (run 51) | runs 52 and 55 |
 
 The power figures come from a gate-level simulation of the final netlists
 with their extracted parasitics (*Babahoyo-HSR power*), with 1.2 mW counted
 for each macro; they are estimates, since the macro model has no power
 tables. Full load is 141.47 mW of standard cells, 189.47 mW with the macros
-(runs 52 and 53).
+(runs 52 and 55, as in runs 52 and 53).
 
 The partition's picture shows run 29's cells coloured by unit: the queue
 (blue), setup (orange), walker (green), lanes (red) and depth (violet), with
@@ -140,7 +144,10 @@ capacitance, setup or hold, it repairs them, legalizes only the changed
 cells and routes the touched nets again (6 to 96 hold buffers and one slew
 buffer in runs 44, 46, 47, 49 and 51, each routed clean), and it repairs hold
 up to its 10 ps margin on every route; otherwise it routes away the route's
-last markers. `make handoff`
+last markers. A clear stage follows the round: the signal nets of the
+router's last markers get new guides from a global route with no capacity
+on the marker's layer around the supply shapes that the markers name, and
+are routed again (one net in run 55, 44 minutes). `make handoff`
 collects the views and checks, among others, that each handed-off SDC
 carries the skew window between `clk` and `aclk`. `make top-crossings`
 reports the worst slack of the paths between the two clocks at each end of
