@@ -455,11 +455,6 @@ on it. Release 1.1 differs from release 1.0 in the skew window, whose hold
 ends brought more hold buffers, and so in the top's layout from its clock
 tree on; its partition is release 1.0's.
 
-The first build of the skew window (runs 52 and 53, commit 344a217, record
-*Skew window between clk and aclk*) was not a release: its top failed
-sign-off on one M6 spacing miss between ``VDD`` and ``net2390``, which the
-clear stage of release 1.1 routed away.
-
 .. list-table::
    :header-rows: 1
 

@@ -18,23 +18,16 @@ top SIGNOFF OPEN on the same-block bubbles goal alone, so not signed off.
 Its top's constraints carry a skew window between `clk` and `aclk` at the
 engine's pins: `aclk` may arrive from 50 ps before to 100 ps after `clk`
 (*Babahoyo-HSR integration notes*, Clocks), and every path between the
-clocks is timed at both ends of it (record *Skew window between clk and
-aclk*). The first build of that change (runs 52 and 53) failed the top's
-sign-off on one M6 spacing miss between `VDD` and `net2390`, where a record
-net crossed the M6 pad of a supply via stack beside tag macro
-`u_store_0.u_tag_1`, which the route left. A clear stage after the repair
-round now gives the nets of the router's last markers new guides, with no
-capacity on the marker's layer around the supply shapes that the markers
-name, and routes them again; on run 53's databases it moved `net2390` off
-the stack and left no marker (run 55). The top then passes 29 checks,
-routing and DRC among them: setup +21.3 ps at SS, hold +21.5 ps at SS and
-+13.0 ps at FF, IR drop 1.80% on VDD and 1.73% on VSS. Every path between
-the clocks meets its check at both ends of the window at SS and FF (worst
-hold +22.2 ps, worst setup +140.4 ps, `make top-crossings`); release 1.0,
-rebuilt, missed the hold by up to 74.7 ps at the late end. Every own check
-passes, flat timing across the hierarchy among them (setup +10.7 ps, hold
-+6.1 ps), and `make handoff` passes its read-back, with the window in each
-handed-off SDC. The design is not signed off.
+clocks is timed at both ends of it. The top passes 29 checks, routing and
+DRC among them: setup +21.3 ps at SS, hold +21.5 ps at SS and +13.0 ps at
+FF, IR drop 1.80% on VDD and 1.73% on VSS. Every path between the clocks
+meets its check at both ends of the window at SS and FF (worst hold
++22.2 ps, worst setup +140.4 ps, `make top-crossings`); release 1.0,
+rebuilt, misses the hold by up to 74.7 ps at the late end (record *Skew
+window between clk and aclk*). Every own check passes, flat timing across
+the hierarchy among them (setup +10.7 ps, hold +6.1 ps), and `make handoff`
+passes its read-back, with the window in each handed-off SDC. The design is
+not signed off.
 
 The RTL is frozen at commit f724a44, the RTL of runs 11 and 12. The die outline that the plan's utilization gives is
 220.860 x 623.430 um (137,691 um2) for the top and 76.194 x 149.580 um for
@@ -50,7 +43,6 @@ stacks*). The partition RTL is unchanged.
 | Release | Commit | Sign-off | `signoff run --release` | Open items |
 |---|---|---|---|---|
 | 1.0 | 79e80b9 (built from 2e4e83a, the same flow) | partition SIGNOFF PASS (run 50), top SIGNOFF OPEN (run 51) | partition SIGNOFF PASS, top SIGNOFF FAIL on the goal alone | same-block bubbles, 3 against at most 1 |
-| none (skew-window build, not a release) | 344a217 (built from 20ce768) | partition SIGNOFF PASS (run 52), top SIGNOFF FAIL on routing and DRC (run 53) | partition SIGNOFF PASS; top not run | one M6 spacing miss at (102.54, 525.93) um; same-block bubbles, 3 against at most 1 |
 | 1.1 | 228e640 (the stages up to the repair round are run 53's, whose input hashes 228e640 matches; the rest built, signed off and handed off there) | partition SIGNOFF PASS (run 52), top SIGNOFF OPEN (run 55) | partition SIGNOFF PASS, top SIGNOFF FAIL on the goal alone | same-block bubbles, 3 against at most 1 |
 
 A release is built from its commit by `make signoff`, then `make handoff`
@@ -80,9 +72,9 @@ listed in its hand-off manifest.
 | Macro clock lead at FF | about 60 ps | 68.7 ps at FF and 96.9 ps at SS after the repair stage; every macro input meets hold in sign-off with the 45 ps allowance at global route | run 53 (as run 51) |
 | Top setup and hold | 0 ps | met: setup +21.3 ps at SS (`prim_valid_reg` into `u_eval_7/prim_valid`), hold +21.5 ps at SS and +13.0 ps at FF (`scan_in[51]` into `u_eval_2/scan_in[7]`) after the repair round and the clear stage. Over the clean builds with the round, setup +15.0 ps (a clean build of d62e649) to +29.2 ps (run 49), hold +0.5 ps (the same build) to +13.4 ps (run 53); the round repairs every route to 10 ps of hold | run 55 (release 1.1) |
 | Skew window between `clk` and `aclk` at the pins | `aclk` from 50 ps before to 100 ps after `clk` (*Babahoyo-HSR integration notes*, Clocks) | met at both ends at SS and FF: worst hold +22.2 ps (FF, early end, `clear_tag[9]` into its core copy) and +38.9 ps (FF, late end, `tile_count[31]` into `s_axi_rdata`), worst setup +140.4 ps (SS, early end); release 1.0, rebuilt, missed hold by 37.7 ps at the early end and 74.7 ps at the late end, both at FF | run 55, `make top-crossings` (the flow's extraction); sign-off times each check at the end that binds it |
-| Top IR drop, routing, DRC, slew | at most 2%, clean, slew at most 320 ps | pass: no router marker, no DRC marker in the 290 of 1,449 windows that the deck ran on; IR 1.80% on VDD and 1.73% on VSS; slew met, worst 0.310 ns at SS. Run 53 failed routing and DRC on one M6 spacing miss (`M6.S.1`) between `VDD` and `net2390`, which the clear stage routed away | run 55 |
+| Top IR drop, routing, DRC, slew | at most 2%, clean, slew at most 320 ps | pass: no router marker, no DRC marker in the 290 of 1,449 windows that the deck ran on; IR 1.80% on VDD and 1.73% on VSS; slew met, worst 0.310 ns at SS | run 55 |
 | Flat timing across the hierarchy | 0 ps | PASS: setup +10.7 ps, hold +6.1 ps in both modes, the port registers 33.0 ps from the mean (limit 50), with the skew window in the constraints | `make check-flat` on run 55 with run 52 (as on run 53, and on run 51 with run 50) |
-| Sign-off at both levels | SIGNOFF PASS | partition PASS (run 52, also with `--release`); top SIGNOFF OPEN, 29 passed, on the same-block bubbles goal alone: not signed off. Run 53 failed routing and DRC; release 1.0's top was SIGNOFF OPEN on the goal alone (run 51) | runs 52 and 55 |
+| Sign-off at both levels | SIGNOFF PASS | partition PASS (run 52, also with `--release`); top SIGNOFF OPEN, 29 passed, on the same-block bubbles goal alone: not signed off | runs 52 and 55 |
 
 The power figures come from a gate-level simulation of the final netlists
 with their extracted parasitics (*Babahoyo-HSR power*), with 1.2 mW counted
