@@ -229,7 +229,7 @@ clean-eval:
 # Continuous integration
 signoff-function:
 	$(SIGNOFF) run signoff/hsr_eval.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/hsr_eval.function
-	$(SIGNOFF) run signoff/hsr_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/hsr_top.function
+	$(SIGNOFF) run signoff/hsr_top.toml --only lock,design,bench,coverage,mutants,faults -j 6 --out build/signoff/hsr_top.function
 
 # Early run of the top on its synthesized netlist, which CI does not place
 top-synth-early: build/hsr_top/1_synth.v $(foreach corner,tt ff,$(EVAL_OUT)/views/hsr_eval_$(corner).lib)
@@ -237,8 +237,8 @@ top-synth-early: build/hsr_top/1_synth.v $(foreach corner,tt ff,$(EVAL_OUT)/view
 
 # Own checks that need no top layout, and their bad inputs
 ci-checks: eval-place
-	$(MAKE) check-xprop check-scan CHECK_SCAN_DB=$(EVAL_OUT)/6_place.odb
-	$(MAKE) check-xprop-bad check-gating-bad check-vt-bad check-scan-bad check-scan-top-bad check-flat-bad handoff-bad
+	$(MAKE) check-xprop check-busy check-scan CHECK_SCAN_DB=$(EVAL_OUT)/6_place.odb
+	$(MAKE) check-xprop-bad check-busy-bad check-gating-bad check-vt-bad check-scan-bad check-scan-top-bad check-flat-bad handoff-bad
 
 ci: signoff-function eval-ci top-synth-early top-check-bad ci-checks
 	@echo "ci: every step passed"

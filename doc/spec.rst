@@ -850,6 +850,24 @@ expected values, and has the runs below.
 Both figures are measured from the ports, by reading ``BLOCK_COUNT`` over
 AXI4-Lite while the scene runs.
 
+The top-level testbench reads ``STATUS`` only between scenes. A second bench
+of ``hsr_top`` (``tb/hsr_busy_tb.sv``) reads it over AXI4-Lite all through a
+scene, and requires ``BUSY`` in every read taken four or more ``clk`` cycles
+after a ``tile_end`` record was taken and returned before the last beat of
+that tile, since a tile end that is not yet drained holds ``BUSY`` high
+(*Babahoyo-HSR interface*, AXI4-Lite registers). It also compares every beat,
+and requires ``STATUS`` to read ``READY`` alone once the scene has drained.
+Its two runs are the ``sustained`` scene, whose tile end follows 48
+whole-tile triangles, so that the partitions still evaluate long after the
+last credit has come back to the feeder, and ``random_2`` with 30% tag stalls
+and 20% record gaps. The sign-off command's coverage and mutant checks run it
+beside the top-level testbench (not at a release, where the top-level
+testbench alone binds), and ``make check-busy`` runs it with Icarus. A
+feeder whose busy term takes ``prim_valid & hold_q`` in place of each alone
+passes every run of the top-level testbench and fails both runs of this
+bench (``make check-busy-bad``, and the sign-off command's faults check,
+which plants the same change).
+
 Six mutants of the sign-off command's draw survive, because none of them
 can change the engine's ports. One removes the reset of the walker's tile-end
 marker, which the walker's own reset clears on the second reset edge, so it

@@ -12,12 +12,12 @@ CHECK_EVAL_DB ?= $(firstword $(wildcard $(EVAL_OUT)/6_final.odb) $(EVAL_OUT)/6_p
 CHECK_TOP_DB ?= $(firstword $(wildcard $(TOP_OUT)/6_final.odb) $(TOP_OUT)/5_place.odb)
 CHECK_SCAN_DB ?= $(CHECK_EVAL_DB)
 
-.PHONY: checks checks-bad check-xprop check-xprop-bad check-gating check-gating-bad \
-  check-vt check-vt-bad check-scan check-scan-bad check-scan-top check-scan-top-bad \
+.PHONY: checks checks-bad check-xprop check-xprop-bad check-busy check-busy-bad check-gating \
+  check-gating-bad check-vt check-vt-bad check-scan check-scan-bad check-scan-top check-scan-top-bad \
   check-power check-power-bad check-flat check-flat-bad
 
-checks: check-xprop check-gating check-vt check-scan check-scan-top check-power check-flat
-checks-bad: check-xprop-bad check-gating-bad check-vt-bad check-scan-bad check-scan-top-bad check-power-bad \
+checks: check-xprop check-busy check-gating check-vt check-scan check-scan-top check-power check-flat
+checks-bad: check-xprop-bad check-busy-bad check-gating-bad check-vt-bad check-scan-bad check-scan-top-bad check-power-bad \
   check-flat-bad
 
 # Run a check on a bad input and demand that it fails as a check
@@ -41,6 +41,14 @@ check-xprop:
 check-xprop-bad:
 	$(call expect_failure,check-xprop-bad,$(PYTHON) scripts/check_xprop.py \
 	  --patch $(CHECK_CASES)/xprop_tag_last_unreset.patch --work $(CHECKS_OUT)/xprop_bad)
+
+# STATUS.BUSY bench of the RTL top, its runs as in the top's sign-off configuration
+check-busy:
+	$(PYTHON) scripts/check_busy.py --work $(CHECKS_OUT)/busy
+
+check-busy-bad:
+	$(call expect_failure,check-busy-bad,$(PYTHON) scripts/check_busy.py \
+	  --patch $(CHECK_CASES)/feeder_busy_hold.patch --work $(CHECKS_OUT)/busy_bad)
 
 # Flops behind clock gates
 check-gating:

@@ -98,7 +98,7 @@ Runs are listed in `runs/runs.rst`, each with a record beside it.
 | `rtl/` | SystemVerilog of both levels, one module a file |
 | `macros/` | simulation model of the kit macro `fakeregfile_64x64` |
 | `model/`, `tests/cases/` | Python reference model and the vectors that it generates |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and a second bench of the top that reads `STATUS.BUSY` all through a scene |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their make fragments |
 | `scripts/` | macro view generator, scan stitching, floorplan checks, pictures |
@@ -110,9 +110,10 @@ Runs are listed in `runs/runs.rst`, each with a record beside it.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks at both
-levels, the partition's flow through placement with its floorplan check,
-the sign-off command's early run on the placed partition and on the
-synthesized top, the reset and scan-shift checks, and each of the
+levels and its faults check at the top, the partition's flow through
+placement with its floorplan check, the sign-off command's early run on the
+placed partition and on the synthesized top, the reset, `STATUS.BUSY` and
+scan-shift checks, and each of the
 project's own checks on a bad input, where it must fail. It takes about
 20 minutes.
 
@@ -122,7 +123,8 @@ sign-off command at each level (`SIGNOFF_RECORD=--record` renews
 while the own checks run, and then every own check. From a clean checkout
 the build took 3 h 55 min to the finished top, and the top's sign-off
 another 1 h 30 min beside its `--release` run, on 15 cores (runs 50 and 51; 4 h 26 min in all for
-runs 48 and 49). The own checks are: reset, gating, SLVT share,
+runs 48 and 49). The own checks are: reset, the `STATUS.BUSY` bench
+(`make check-busy`, the second bench of the top with Icarus), gating, SLVT share,
 scan shift at both levels, power, flat timing across the hierarchy
 (`make check-flat`, setup at SS and hold at FF in both modes, with the
 port-register clock window) and the floorplan checks. The partition closes
